@@ -1,0 +1,381 @@
+Budgerigar-SEG specification
+============================
+
+Budgerigar-SEG is the adaptive event segmenter of a nanopore sequencing chip.
+One copy serves one sensor die of 4,096 wells, each sampled at 200 kHz, so it
+must take 819.2 Msample/s. It receives 64-sample bursts from one well at a
+time over a 64-bit link at 250 MHz, keeps a 273-bit context for every well in
+SRAM, and runs each burst through drift correction, two t-test detectors with
+peak pickers, an event builder and a rescale loop, at one sample per 1.111 ns
+core cycle. Each finished event leaves as a 128-bit record on a valid/ready
+link. The ports, packet and record formats and registers are given in the
+interface document (Budgerigar-SEG interface); this document says how the
+block computes what it sends and how it is built.
+
+The block is implemented flat, as one level named ``seg`` with top module
+``seg_top``, on ASAP7. It has about 50,000 standard cells and 17 SRAM macros.
+``LONG_WINDOW`` is the sizing parameter, 6 in this revision.
+
+Data flow
+---------
+
+=====================  ==========  ==============================================================
+unit                   clock       contents
+=====================  ==========  ==============================================================
+``seg_ingress``        link_clk    link handshake, header parse, burst buffer write side,
+                                   committed packet count in Gray code
+``seg_burst_reader``   clk         buffer read side, next-header look-ahead, beat unpack,
+                                   burst scheduler, output credits
+``seg_context``        clk         14 context SRAMs, prefetch, write-back, clearing sweep
+``seg_drift``          clk         baseline subtract, above/below counts, baseline step
+``seg_window``         clk         window sums and sums of squares for 3 and ``LONG_WINDOW``
+``seg_ttest`` (x2)     clk         variance, square root and t-statistic quotient
+``seg_peak``           clk         both peak pickers
+``seg_event``          clk         event boundaries, length, sums, mean and deviation
+``seg_rescale``        clk         two-cycle shift and scale recurrence, normalized level
+``seg_config``         clk         configuration registers and responses
+``seg_egress``         clk         record format, FIFO on the 256x128 SRAM, ``ev_`` skid buffer
+=====================  ==========  ==============================================================
+
+Beats are written into the burst buffer (two 64x64 two-clock register files)
+on ``link_clk``. The core reads a committed burst one beat every four cycles
+and feeds its 64 samples into the pipeline, one a cycle. Every stage that
+keeps per-well state swaps it at the first sample of a new burst. Records go
+through the event FIFO (a 256x128 single-port SRAM) to the ``ev_`` port.
+
+Arithmetic
+----------
+
+All quantities are integers. A format ``sM.F`` is a signed two's complement
+number with M integer bits and F fraction bits, and ``uM.F`` is unsigned. The
+operators are: ``trunc`` rounds toward zero, ``floor`` toward minus infinity,
+``isqrt(v)`` is the largest integer r with r*r <= v, and ``sat(x, lo, hi)``
+clamps. ``L`` stands for ``LONG_WINDOW``.
+
+The samples of one well form one sequence across all of its bursts. The
+sample that arrives as number s in that sequence is called x[s]. Detection
+works on points. Point i lies between samples i-1 and i, and it is evaluated
+when sample s = i + L - 1 arrives, so each arriving sample evaluates exactly
+one point.
+
+Drift correction
+~~~~~~~~~~~~~~~~
+
+Each well has a baseline b (u12.0). Every sample of a burst is corrected with
+the baseline that the burst started with:
+
+    c[s] = x[s] - b        (s13.0, range -4095 to 4095)
+
+During the burst the block counts the samples with x > b (above) and with
+x < b (below). At the end of the burst the baseline takes one step toward
+the burst's median:
+
+* if above > below and b < 4095: step = +1
+* else if below > above and b > 0: step = -1
+* else step = 0
+
+and b becomes b + step for the well's next burst. The step is kept in the
+context as a 2-bit code: 00 for 0, 01 for +1, 11 for -1. Code 10 marks a well
+with no history (see below).
+
+Windows and t-statistics
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a window length w (3 for the short detector, L for the long one) the
+left window of point i holds c[i-w] to c[i-1] and the right window holds
+c[i] to c[i+w-1]. With SL, SR their sums and QL, QR their sums of squares
+(c*c is exact, below 2^24):
+
+    N = |SR - SL|                          (below 2^16)
+    V = w*(QL + QR) - SL*SL - SR*SR        (0 <= V < 2^31)
+    r = isqrt(V)                           (below 2^16)
+
+The t-statistic of the two windows is N*sqrt(w)/sqrt(V). It is computed in
+u5.4, with M_w = round(256*sqrt(w)) (M_3 = 443, M_5 = 572, M_6 = 627):
+
+    t = min(511, floor(N*M_w / (16*r)))    if r > 0
+    t = 0                                  if r = 0 and N = 0
+    t = 511                                if r = 0 and N > 0
+
+A zero difference over two flat windows therefore gives t = 0, not a full
+scale value. The same zero rule holds for every divider in the block: a zero
+numerator gives 0, and a nonzero numerator over a zero divisor saturates.
+
+Peak pickers
+~~~~~~~~~~~~
+
+Each detector has the state: ``armed`` (a candidate peak is being tracked),
+``value`` (u5.4), ``dist`` (points from the candidate peak to the current
+point, 0 to L), ``valid`` (the candidate has been confirmed). The long
+detector also has ``mask`` (0 to L+1), the number of points it still skips.
+A detector with no history starts with armed 0, value 511, dist 0, valid 0
+and mask 0. H is ``PEAK_HEIGHT``, T is the detector's threshold and ``half``
+is w div 2 (1 for the short detector, 3 for L = 6).
+
+Every point runs the short detector first and then the long detector, with
+ts and tl the point's two t-statistics. At the start of the point, each armed
+detector's dist grows by 1. One detector then does, with cur its t-statistic:
+
+1. If not armed: if cur < value, value = cur. Otherwise, if cur - value > H,
+   then value = cur, armed = 1, dist = 0.
+2. If armed:
+
+   a. If cur > value: value = cur, dist = 0.
+   b. Short detector only: if value > T, the long detector is reset to
+      armed 0, value 511, valid 0, and its mask is set to L - dist + 1.
+   c. If value - cur > H and value > T: valid = 1.
+   d. If valid and dist > half: a boundary is emitted at point i - dist,
+      and the detector becomes armed 0, value = cur, valid 0.
+   e. Otherwise, if dist = L: if value > T a boundary is emitted at point
+      i - dist, and in either case the detector becomes armed 0, value = cur,
+      valid 0.
+
+The long detector skips the point instead of running these steps when its
+mask is above 0, and its mask then falls by 1. Rule 2e bounds a pending
+peak at L points behind the current point, which keeps every boundary within
+the samples that the context carries. Rules 2b and 2d mean that a point
+emits at most one boundary: when the short detector emits, it has also
+masked the long one for that point.
+
+Note that one detector emits at most once in three points (re-arming takes
+a point and emitting needs dist > 1), and the long detector cannot emit
+within six points of a short-detector emission, so a burst of 64 points gives
+at most 22 boundaries.
+
+Events
+~~~~~~
+
+Each well has an event in progress with ``len`` (u10), ``sum`` (s23, the sum
+of c) and ``sq`` (u34, the sum of c*c). At the point evaluated by sample s,
+after both detectors:
+
+1. If a boundary was emitted at point p, its tail is k = s - p samples
+   (c[p] to c[s-1]; k = dist + L - 1, which is at most 2L - 1 = 11). If
+   k < len, a record is closed with length len - k, sum minus the tail's sum
+   and sq minus the tail's sum of squares, and the new event starts with the
+   tail's length and sums. If k >= len the boundary lies at or before the
+   event's first sample and is dropped. This happens after an event split,
+   or when a long-detector boundary lies behind an earlier short one.
+2. The sample is added: len + 1, sum + c[s], sq + c[s]*c[s].
+3. If len is now 1,023, a record is closed with the split flag set, and the
+   event in progress becomes empty.
+
+For a closed event of length n with sums S and Q:
+
+    mean = trunc(16*S / n)                             (s13.4)
+    D = n*Q - S*S                                      (0 <= D < 2^44)
+    stdv = floor(16*isqrt(D) / n)                      (u12.4)
+
+Rescale
+~~~~~~~
+
+Each well keeps ``shift`` (s12.0), ``scale`` (u9.2, 1 to 2047), two step
+exponents e1, e2 (0 to 3) and two last signs g1, g2 (1 for up). For each
+event record of the well, in order:
+
+    d = mean - 16*shift                                (s18.0 in 1/16 codes)
+    level = sat(trunc(64*d / scale), -32768, 32767)    (s7.8)
+
+and the record carries the shift and scale used. Then, if d is not 0, with
+u = 1 when d > 0:
+
+* e1 = min(e1 + 1, 3) if u = g1, else e1 = 0
+* shift = sat(shift + 2^e1, -2048, 2047) if u, else sat(shift - 2^e1, ...)
+* g1 = u
+
+and, with a = |d| and ref = 4*scale, if a is not ref, with u = 1 when a > ref:
+
+* e2 = min(e2 + 1, 3) if u = g2, else e2 = 0
+* scale = sat(scale + 2^e2, 1, 2047) if u, else sat(scale - 2^e2, 1, 2047)
+* g2 = u
+
+Both updates use the d of the same event. Shift tracks the running median of
+the event means and scale tracks their median absolute deviation, in the
+usual sign-step manner, with steps that double while the sign holds.
+
+A well with no history starts with shift 0, scale ``SCALE_INIT``, e1 = e2 = 0
+and g1 = g2 = 0.
+
+Wells with no history
+~~~~~~~~~~~~~~~~~~~~~
+
+The clearing sweep writes every context as zeros with the step code 10. A
+burst whose context carries code 10 ignores the rest of the context. Its
+baseline is set to its own first sample before correction, its detectors,
+event and rescale state take their no-history values, and the 11 carried
+samples are marked missing. A t-statistic whose windows include a missing
+sample is 0. The first sample of the burst therefore starts the well's first
+event. At the end of that burst the step code is written as usual.
+
+Context
+-------
+
+A context is 273 bits, stored in seven 39-bit words at address ``well[11:1]``
+of bank ``well[0]``. Word j holds bits 39j+38 to 39j. The carried samples are
+the well's last 2L - 1 = 11 raw samples, stored raw with the last baseline
+step, so a burst rebuilds their corrected values as x - (b - step), with the
+baseline that they were first corrected with.
+
+==========  =====  =======================================================
+bits        width  field
+==========  =====  =======================================================
+131:0       132    carried samples, raw; sample j (0 the oldest) at 12j+11:12j
+143:132     12     baseline b
+145:144     2      last baseline step code
+154:146     9      short detector value
+157:155     3      short detector dist
+158         1      short detector valid
+159         1      short detector armed
+168:160     9      long detector value
+171:169     3      long detector dist
+172         1      long detector valid
+173         1      long detector armed
+176:174     3      long detector mask
+186:177     10     event len
+209:187     23     event sum
+243:210     34     event sq
+255:244     12     shift
+266:256     11     scale
+268:267     2      e1
+270:269     2      e2
+271         1      g1
+272         1      g2
+==========  =====  =======================================================
+
+Burst schedule
+--------------
+
+A burst is a header beat and 16 sample beats. The link brings one in 68 ns
+and the core takes one in 75.6 ns (68 cycles), so the link is faster and is
+held back by ``in_ready``. A burst takes 64 cycles of samples and 4 switch
+cycles, so the block sustains one burst every 68 cycles, 847 Msample/s.
+
+The burst buffer holds 128 beats in two 64x64 register files, bank
+``address[6]``. The write side publishes a Gray count of committed packets,
+which steps by one per packet, so only one bit changes at a time. The core
+takes each packet's length from its header (17 beats for a burst, 1 for any
+other packet) and starts a burst only when the whole packet is committed, so
+it never stalls inside one. The read side returns its beat pointer to the link
+domain in Gray code, one step per beat. Both counts cross through two-flop
+synchronisers.
+
+A burst starts when its packet is committed, its well's context is in the
+shadow register, the output credits cover 33 records, and the previous burst's
+last sample left the reader at least four cycles before.
+
+Context prefetch and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the first sample of burst n leaves the burst
+reader. Each stateful stage takes its part of well n from the shadow register
+when that sample reaches it, and hands the part it held for well n-1 to the
+write-back register. The shadow register for well n+1 is loaded only after the
+deepest stateful stage, the rescale loop, has taken its part of well n.
+
+==============================================  =======
+step                                            cycle
+==============================================  =======
+first sample at the rescale loop (deepest)      58
+write-back of well n-1 (seven words, one cycle) 59
+read of well n+1 issued                         60
+SRAM output registered                          62
+shadow loaded                                   63
+carried samples' window sums formed             66
+next first sample can leave the reader          68
+==============================================  =======
+
+The window sums and squares of the 11 carried samples are formed from the
+shadow register before the swap, so the four switch cycles are enough. The
+write-back of well n-1 and the read for well n+1 lie in the same bank for
+round-robin traffic, in different cycles, with the write first.
+
+Hazards:
+
+* Next well equal to the current well. The stages keep their live state,
+  nothing is read and nothing is written back. The next burst continues the
+  sequence as if no switch had happened.
+* Wells A, B, A. The write-back of A happens in cycle 59 of burst B and the
+  read of A in cycle 60, so the read sees the written context.
+* A configuration packet between two bursts. The scheduler waits until the
+  last burst ahead has left the pipeline, carries out the packet, hands its
+  response to the egress, and only then moves on. The well state in the
+  pipeline is untouched, and the hazard check compares the next well with the
+  last burst's well across the packet.
+
+Output credits
+~~~~~~~~~~~~~~
+
+The scheduler starts with 256 credits, one for each FIFO entry. A burst takes
+33 credits when it starts, which is more than the 22 boundaries and one split
+that a burst can give. A configuration packet takes one. The credits that a
+burst did not use come back when its last point has left the event builder,
+and each record's credit comes back when the record leaves on the ``ev_``
+port. No stall signal reaches the pipeline, and no record is dropped however
+long ``ev_ready`` stays low.
+
+Egress
+~~~~~~
+
+The FIFO SRAM has one port. It takes at most 33 writes and 33 reads in 68
+cycles, so a small write staging buffer and a read prefetch buffer in flops
+share the port. ``ev_valid`` and ``ev_data`` are driven straight from flops.
+``ev_ready`` selects the load of those 129 flops in the same cycle, so no
+record is lost or repeated when it falls, and a skid buffer behind them gives
+the FIFO side a registered ready.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========  ==============  ================================
+clock          func period  shift period    uncertainty (setup / hold)
+=============  ===========  ==============  ================================
+``clk``        1.111 ns     10 ns           33 / 8 ps
+``link_clk``   4.0 ns       10 ns           120 / 8 ps
+=============  ===========  ==============  ================================
+
+The clocks are asynchronous. SDC clock names equal the port names in both
+modes. The ``shift`` mode holds ``scan_en`` at 1 and runs both clocks at
+100 MHz from their own ports.
+
+Each reset port goes through a two-flop synchroniser of its own clock. All
+flops have synchronous resets, since ASAP7 scan flops have no asynchronous
+reset. The core reset is distributed by a pipelined, replicated reset tree.
+It is also synchronised into the link domain, where it resets the burst
+buffer's write pointer and committed count with the read side. Every clock
+gate is forced open while its domain is in reset.
+
+The minimum reset length of 32 ns (8 link cycles) covers, for ``rst_n``: two
+core cycles of synchroniser, three of reset tree and one for the clock gates'
+latch, and the crossing of the core reset into the link domain, which needs
+three link cycles of its own (12 ns) after two link cycles of synchroniser. For
+``link_rst_n`` it covers two link cycles of synchroniser, one of fan-out and
+one of clock gate.
+
+Test
+----
+
+The block has full scan. The link domain has its own chain, so no chain
+crosses clocks, and the core domain has the other seven. ASAP7's scan flop has
+only QN, so chains invert. No chain ends on a synchroniser's first stage.
+Clock gates are the kit's ICG behind ``seg_clock_gate``, with the test enable
+on ``scan_en``.
+
+Floorplan
+---------
+
+The core area is the standard-cell area plus the macro area (49,290 um2),
+over 0.52, with a height about twice the width.
+
+============================  ========  ===================================================
+band (south to north)         height    contents
+============================  ========  ===================================================
+south margin                  30 um     ingress pins, link domain, burst buffer, reader
+south tier                    166.6 um  bank 0, seven context SRAMs
+middle band                   60 um     drift, windows, t-tests, pickers, events, rescale
+north tier                    166.6 um  bank 1, seven context SRAMs, event FIFO at the east
+north margin                  30 um     egress registers, ``ev_`` pins in the east half
+============================  ========  ===================================================
+
+Macros stand upright (R0 or MY), because their pins lie on M4 along the west
+edge. In each tier they face each other in pairs across pin channels, and the
+channels line up from south to north.
