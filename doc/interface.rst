@@ -159,8 +159,9 @@ they leave in the order of the events' last samples.
 ============================================  ==================================================
 case                                          outcome
 ============================================  ==================================================
-the same well in two bursts in a row          the second burst continues the first, exactly as
-                                              if the 128 samples had come in one burst
+the same well in two bursts in a row          the second burst continues the first with the
+                                              stages' live state; the baseline still takes its
+                                              step at the end of the first burst
 wells A, B, A                                 the second burst of A sees the context that the
                                               first burst of A left
 a configuration packet between two bursts     both bursts give the records they give without it;
