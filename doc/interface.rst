@@ -196,7 +196,10 @@ reset             effect
 ================  ===========================================================================
 
 ``in_ready`` is low while either domain is in reset and until the burst
-buffer's pointers agree again after the reset. After either reset the parser
+buffer's pointers agree again after the reset. Because the reset pins are
+synchronised, ``in_ready`` falls up to 16 ns after either pin falls, and a
+beat taken in that time is dropped with the rest of its packet. ``ev_valid``
+falls up to 8 ns after ``rst_n`` falls. After either reset the parser
 drops beats until the first header beat, because the sender may still be in
 the middle of a packet.
 
