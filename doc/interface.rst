@@ -134,7 +134,7 @@ writes, and is still answered.
 =======  =================  =====  ======  ======  ==========================================
 addr     name               width  reset   access  meaning
 =======  =================  =====  ======  ======  ==========================================
-0x00     ``ID``             16     0x5E06  RO      0x5E00 plus ``LONG_WINDOW``
+0x00     ``ID``             16     0x5E05  RO      0x5E00 plus ``LONG_WINDOW``
 0x01     ``SHORT_THRESH``   9      22      RW      short detector threshold, u5.4 (1.375)
 0x02     ``LONG_THRESH``    9      144     RW      long detector threshold, u5.4 (9.0)
 0x03     ``PEAK_HEIGHT``    9      3       RW      peak height for both detectors, u5.4 (0.1875)

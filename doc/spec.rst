@@ -14,7 +14,7 @@ block computes what it sends and how it is built.
 
 The block is implemented flat, as one level named ``seg`` with top module
 ``seg_top``, on ASAP7. It has about 50,000 standard cells and 17 SRAM macros.
-``LONG_WINDOW`` is the sizing parameter, 6 in this revision.
+``LONG_WINDOW`` is the sizing parameter, 5 in this revision (see Size).
 
 Data flow
 ---------
@@ -110,7 +110,7 @@ point, 0 to L), ``valid`` (the candidate has been confirmed). The long
 detector also has ``mask`` (0 to L+1), the number of points it still skips.
 A detector with no history starts with armed 0, value 511, dist 0, valid 0
 and mask 0. H is ``PEAK_HEIGHT``, T is the detector's threshold and ``half``
-is w div 2 (1 for the short detector, 3 for L = 6).
+is w div 2 (1 for the short detector, 2 for L = 5).
 
 Every point runs the short detector first and then the long detector, with
 ts and tl the point's two t-statistics. At the start of the point, each armed
@@ -150,7 +150,7 @@ of c) and ``sq`` (u34, the sum of c*c). At the point evaluated by sample s,
 after both detectors:
 
 1. If a boundary was emitted at point p, its tail is k = s - p samples
-   (c[p] to c[s-1]; k = dist + L - 1, which is at most 2L - 1 = 11). If
+   (c[p] to c[s-1]; k = dist + L - 1, which is at most 2L - 1 = 9). If
    k < len, a record is closed with length len - k, sum minus the tail's sum
    and sq minus the tail's sum of squares, and the new event starts with the
    tail's length and sums. If k >= len the boundary lies at or before the
@@ -202,7 +202,7 @@ Wells with no history
 The clearing sweep writes every context as zeros with the step code 10. A
 burst whose context carries code 10 ignores the rest of the context. Its
 baseline is set to its own first sample before correction, its detectors,
-event and rescale state take their no-history values, and the 11 carried
+event and rescale state take their no-history values, and the 9 carried
 samples are marked missing. A t-statistic whose windows include a missing
 sample is 0. The first sample of the burst therefore starts the well's first
 event. At the end of that burst the step code is written as usual.
@@ -210,11 +210,13 @@ event. At the end of that burst the step code is written as usual.
 Context
 -------
 
-A context is 273 bits, stored in seven 39-bit words at address ``well[11:1]``
-of bank ``well[0]``. Word j holds bits 39j+38 to 39j. The carried samples are
-the well's last 2L - 1 = 11 raw samples, stored raw with the last baseline
-step, so a burst rebuilds their corrected values as x - (b - step), with the
-baseline that they were first corrected with.
+A context is laid out in 273 bits, stored in seven 39-bit words at address
+``well[11:1]`` of bank ``well[0]``. Word j holds bits 39j+38 to 39j. The
+carried samples are the well's last 2L - 1 raw samples, stored raw with the
+last baseline step, so a burst rebuilds their corrected values as
+x - (b - step), with the baseline that they were first corrected with. The
+layout has room for the 11 samples of L = 6. At L = 5 the 9 samples fill bits
+107:0, bits 131:108 are written as 0, and 249 bits are in use.
 
 ==========  =====  =======================================================
 bits        width  field
@@ -266,36 +268,44 @@ last sample left the reader at least four cycles before.
 Context prefetch and write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cycle 0 is the cycle in which the first sample of burst n leaves the burst
-reader. Each stateful stage takes its part of well n from the shadow register
+Cycle 0 is the cycle in which the first sample of burst n enters the
+pipeline. Each stateful stage takes its part of well n from the shadow register
 when that sample reaches it, and hands the part it held for well n-1 to the
 write-back register. The shadow register for well n+1 is loaded only after the
-deepest stateful stage, the rescale loop, has taken its part of well n.
+deepest stateful stage, the rescale loop, has taken its part of well n. The
+context of well n+1 is read early into a prefetch register, which acts as a
+second shadow, so the SRAM latency lies outside the critical part of the
+schedule.
 
 ==============================================  =======
 step                                            cycle
 ==============================================  =======
-first sample at the rescale loop (deepest)      58
-write-back of well n-1 (seven words, one cycle) 59
-read of well n+1 issued                         60
-SRAM output registered                          62
-shadow loaded                                   63
-carried samples' window sums formed             66
-next first sample can leave the reader          68
+drift stage takes baseline and step             0
+carried values and squares formed (9 squarers)  0 to 2
+next header known, read of well n+1 issued      1
+read data held in the prefetch register         5
+window, pickers and event builder take state    3, 33, 34
+rescale loop takes its part (deepest)           54
+all parts taken (``ctx_taken``)                 55
+write-back of well n-1, shadow loaded           56
+first sample of burst n+1                       68
 ==============================================  =======
 
-The window sums and squares of the 11 carried samples are formed from the
-shadow register before the swap, so the four switch cycles are enough. The
-write-back of well n-1 and the read for well n+1 lie in the same bank for
-round-robin traffic, in different cycles, with the write first.
+The window sums and squares of the carried samples are formed from the shadow
+register in parallel, not replayed, so the four switch cycles are enough. The
+rescale loop could take its part as late as cycle 61 and bursts would still
+start every 68 cycles. The write-back of well n-1 and the read for well n+1
+lie in the same bank for round-robin traffic, in different cycles.
 
 Hazards:
 
 * Next well equal to the current well. The stages keep their live state,
   nothing is read and nothing is written back. The next burst continues the
-  sequence as if no switch had happened.
-* Wells A, B, A. The write-back of A happens in cycle 59 of burst B and the
-  read of A in cycle 60, so the read sees the written context.
+  sequence with the baseline stepped at the end of the first burst.
+* Wells A, B, A. The prefetch of A is read in cycle 1 of burst B, before A's
+  write-back in cycle 56. The shadow therefore takes A's context from the
+  write-back register (forwarding) in the same cycle in which it is written
+  to the SRAM, and the prefetched word is not used.
 * A configuration packet between two bursts. The scheduler waits until the
   last burst ahead has left the pipeline, carries out the packet, hands its
   response to the egress, and only then moves on. The well state in the
@@ -359,6 +369,27 @@ crosses clocks, and the core domain has the other seven. ASAP7's scan flop has
 only QN, so chains invert. No chain ends on a synchroniser's first stage.
 Clock gates are the kit's ICG behind ``seg_clock_gate``, with the test enable
 on ``scan_en``.
+
+Size
+----
+
+``LONG_WINDOW`` was set at the first synthesis, as the value of 5 or 6 that
+brings the block nearest the planned 50,000 cells. Both came out well above
+it. Values of 7 and 8 would need 13 or 15 carried samples, eight or nine SRAMs
+a bank and so more than 17 macros.
+
+==============  ========  ===================  =========================
+LONG_WINDOW     cells     standard-cell area   of which flip-flops
+==============  ========  ===================  =========================
+6               70,791    9,379 um2            15,490
+5               65,755    8,734 um2            14,764
+==============  ========  ===================  =========================
+
+The block uses 5, and its planned size is corrected to about 66,000 cells.
+The pipeline accounts for most of it, because every divider and square root
+is a restoring pipeline with one stage a bit, and the record fields travel
+beside them. ASAP7's flip-flops give QN only, so most flops also drive an
+inverter, which adds some 12,000 cells.
 
 Floorplan
 ---------

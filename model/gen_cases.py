@@ -329,6 +329,22 @@ def hazards():
         for well in (c, d, a, b):
             burst(well)
 
+    stimulus.comment("a tall peak height over moderate steps, so that every bit of the height matters")
+    stimulus.write(model.REG_SHORT_THRESH, model.RESET_VALUE[model.REG_SHORT_THRESH])
+    stimulus.write(model.REG_LONG_THRESH, model.RESET_VALUE[model.REG_LONG_THRESH])
+    stimulus.write(model.REG_PEAK_HEIGHT, 200)
+    steps = Pore(rng, shortest=8, longest=20, center=2000, spread=80, noise=(10.0, 10.0))
+    for _ in range(6):
+        stimulus.burst(0x0A1, steps.take())
+
+    stimulus.comment("the long detector alone over small steps in quiet data")
+    stimulus.write(model.REG_PEAK_HEIGHT, 3)
+    stimulus.write(model.REG_SHORT_THRESH, 511)
+    stimulus.write(model.REG_LONG_THRESH, 16)
+    quiet = Pore(rng, shortest=10, longest=24, center=1500, spread=6, noise=(1.2, 1.2))
+    for _ in range(6):
+        stimulus.burst(0x0A3, quiet.take())
+
     stimulus.comment("reads of every register and of unused addresses")
     for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x7F, 0xFF):
         stimulus.read(address)

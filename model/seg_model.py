@@ -4,7 +4,7 @@ import math
 import sys
 
 # Sizes
-LONG_WINDOW = 6
+LONG_WINDOW = 5
 SHORT_WINDOW = 3
 CARRIED = 2 * LONG_WINDOW - 1
 BURST_SAMPLES = 64

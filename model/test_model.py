@@ -115,39 +115,39 @@ def picks(points, short_thresh=22, long_thresh=144, height=3):
 
 def test_short_peak_masks_the_long_detector():
     # The short detector arms at point 1, is confirmed at 2 and emits at 3 (dist 2). Its last
-    # mask, 6 - 2 + 1 = 5 at point 3, covers points 3 to 7, so the long detector first runs at
-    # point 8, where it only takes 300 as its starting value and never arms.
-    points = [(0, 0), (100, 0), (50, 0), (50, 0), (50, 0), (50, 0), (50, 0), (50, 0),
+    # mask, 5 - 2 + 1 = 4 at point 3, covers points 3 to 6, so the long detector first runs at
+    # point 7, where it only takes 300 as its starting value and never arms.
+    points = [(0, 0), (100, 0), (50, 0), (50, 0), (50, 0), (50, 0), (50, 0),
               (50, 300), (50, 300), (50, 100), (50, 100), (50, 100), (50, 100)]
     assert picks(points) == [(3, 1, "short")]
 
 
 def test_long_peak_needs_dist_above_half():
     points = [(0, 0), (0, 300), (0, 100), (0, 100), (0, 100), (0, 100), (0, 100)]
-    assert picks(points) == [(5, 1, "long")]
+    assert picks(points) == [(4, 1, "long")]
 
 
 def test_pending_peak_is_emitted_at_dist_l():
     points = [(0, 0)] + [(0, 300)] * 8
-    assert picks(points) == [(7, 1, "long")]
+    assert picks(points) == [(6, 1, "long")]
     points = [(0, 0)] + [(100, 0)] * 8
-    assert picks(points) == [(7, 1, "short")]
+    assert picks(points) == [(6, 1, "short")]
     points = [(0, 0)] + [(0, 100)] * 8
     assert picks(points) == []
 
 
 def test_arming_point_runs_no_armed_step():
-    # The short detector arms at point 5, the point where the long one emits, so it does not
-    # mask the long detector until point 6.
-    points = [(0, 0), (0, 300), (0, 100), (0, 100), (0, 100), (100, 100), (50, 0), (50, 0)]
-    assert picks(points) == [(5, 1, "long"), (7, 5, "short")]
+    # The short detector arms at point 4, the point where the long one emits, so it does not
+    # mask the long detector until point 5.
+    points = [(0, 0), (0, 300), (0, 100), (0, 100), (100, 100), (50, 0), (50, 0)]
+    assert picks(points) == [(4, 1, "long"), (6, 4, "short")]
 
 
 def test_short_detector_runs_first():
-    # The short detector, armed below its threshold at point 3, crosses it at point 5 and
+    # The short detector, armed below its threshold at point 3, crosses it at point 4 and
     # resets the long detector before the long one can emit at that point.
-    points = [(0, 0), (0, 300), (0, 100), (10, 100), (10, 100), (100, 100), (50, 0), (50, 0)]
-    assert picks(points) == [(7, 5, "short")]
+    points = [(0, 0), (0, 300), (0, 100), (10, 100), (100, 100), (50, 0), (50, 0)]
+    assert picks(points) == [(6, 4, "short")]
 
 
 # Detection and events
@@ -158,7 +158,7 @@ def test_flat_signal_gives_no_boundary():
 
 def test_clean_step_gives_one_boundary_at_the_step():
     # The baseline is the first sample (100), so c is 0 then 100. The short detector peaks at
-    # point 32 (t = 511) and emits at point 34, sample 39, with a tail of 7 samples.
+    # point 32 (t = 511) and emits at point 34, sample 38, with a tail of 6 samples.
     found = records(stimulus(beats(5, [100] * 32 + [200] * 32)))
     assert found == [event(5, 32, 0, 0, 0, 0, 64, 0)]
 
@@ -193,7 +193,7 @@ def test_split_at_1023_samples():
 
 def test_boundary_at_the_first_sample_after_a_split_is_dropped():
     # Samples 0 to 1022 at 1000 close a split event. The level change at sample 1023 is the
-    # first sample of the next event, so its boundary (tail 7, event length 7) is dropped.
+    # first sample of the next event, so its boundary (tail 6, event length 6) is dropped.
     # Burst 15 ends with one sample above the baseline, so bursts 16 and 17 are raised by
     # one code each to keep c = 500. The level falls back at sample 1100.
     samples = [1000] * 1023 + [1500] + [1501] * 64 + [1502] * 12 + [1002] * 52
@@ -241,12 +241,12 @@ def test_register_reads_and_writes():
     items = stimulus([read(0x00), read(0x01), read(0x05), read(0x42),
                       write(0x01, 0xFFFF), write(0x00, 0x1234), write(0x42, 7), read(0x01)])
     assert records(items) == [
-        response(2, 0x00, 0x5E06, 0),
+        response(2, 0x00, 0x5E05, 0),
         response(2, 0x01, 22, 1),
         response(2, 0x05, 0, 2),
         response(2, 0x42, 0, 3),
         response(1, 0x01, 0x1FF, 4),
-        response(1, 0x00, 0x5E06, 5),
+        response(1, 0x00, 0x5E05, 5),
         response(1, 0x42, 0, 6),
         response(2, 0x01, 0x1FF, 7),
     ]
@@ -280,11 +280,11 @@ def test_core_reset_restarts_everything():
 
 def test_context_round_trip():
     context = model.Context()
-    context.samples = list(range(4085, 4096))
+    context.samples = list(range(4087, 4096))
     context.baseline = 4095
     context.step = model.STEP_DOWN
-    context.short.value, context.short.dist, context.short.valid, context.short.armed = 511, 6, True, True
-    context.long.value, context.long.dist, context.long.mask = 300, 5, 7
+    context.short.value, context.short.dist, context.short.valid, context.short.armed = 511, 5, True, True
+    context.long.value, context.long.dist, context.long.mask = 300, 5, 6
     context.event = model.Event(1023, -(1 << 22), (1 << 34) - 1)
     context.rescale.shift, context.rescale.scale = -2048, 2047
     context.rescale.e1, context.rescale.e2, context.rescale.g1, context.rescale.g2 = 3, 2, 1, 0

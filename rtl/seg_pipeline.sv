@@ -67,6 +67,14 @@ module seg_pipeline (
 
   assign shadow_step = shadow_ctx[CTX_STEP_LSB +: 2];
 
+  // The sample field is laid out for eleven samples, so slots beyond CARRIED are written as zero
+  localparam int SAMPLE_FIELD_BITS = CTX_BASELINE_LSB - CTX_SAMPLES_LSB;
+  localparam int CARRIED_BITS = CARRIED * SAMPLE_BITS;
+
+  if (CARRIED_BITS < SAMPLE_FIELD_BITS) begin : unused_samples
+    assign wb_ctx[CTX_SAMPLES_LSB + CARRIED_BITS +: SAMPLE_FIELD_BITS - CARRIED_BITS] = '0;
+  end
+
   // Drift
   logic point_valid;
   logic point_first;

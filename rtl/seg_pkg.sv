@@ -2,7 +2,7 @@
 package seg_pkg;
 
   // Sizing
-  localparam int LONG_WINDOW = 6;
+  localparam int LONG_WINDOW = 5;
   localparam int SHORT_WINDOW = 3;
   localparam int CARRIED = 2 * LONG_WINDOW - 1;
   localparam int SAMPLE_BITS = 12;
