@@ -345,6 +345,14 @@ def hazards():
     for _ in range(6):
         stimulus.burst(0x0A3, quiet.take())
 
+    stimulus.comment("wide swings at the reset thresholds: corrected values beyond 1,024 codes in tails and windows")
+    stimulus.write(model.REG_PEAK_HEIGHT, model.RESET_VALUE[model.REG_PEAK_HEIGHT])
+    stimulus.write(model.REG_SHORT_THRESH, model.RESET_VALUE[model.REG_SHORT_THRESH])
+    stimulus.write(model.REG_LONG_THRESH, model.RESET_VALUE[model.REG_LONG_THRESH])
+    wide = Pore(rng, shortest=3, longest=14, center=2048, spread=1900, noise=(60.0, 60.0))
+    for _ in range(6):
+        stimulus.burst(0x0A5, wide.take())
+
     stimulus.comment("reads of every register and of unused addresses")
     for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x7F, 0xFF):
         stimulus.read(address)
@@ -473,14 +481,19 @@ def limits():
 
     stimulus.comment("linear ramps with PEAK_HEIGHT 12: peaks still pending at dist 6 are emitted")
     stimulus.write(model.REG_PEAK_HEIGHT, 12)
-    for start in (20, 52, 45, 52, 30):
+    # The t-statistic of a ramp depends neither on its slope nor on its offset, so the steep,
+    # offset ramps give the same pending peaks with tails whose squares reach the top bits of
+    # the tail sums.
+    ramps = ((20, -100, 500, 17), (52, -100, 500, 17), (20, -700, 1700, 51), (52, -1200, 1200, 51),
+             (45, -100, 500, 17), (52, -100, 500, 17), (30, -100, 500, 17), (30, -700, 1700, 51))
+    for start, low, high, slope in ramps:
         if start == 45:
             stimulus.comment("the same ramps seen by the long detector alone")
             stimulus.write(model.REG_SHORT_THRESH, 511)
             stimulus.write(model.REG_LONG_THRESH, 64)
-        ramp = [min(900, max(-300, -300 + 50 * (j - start + 1))) for j in range(model.BURST_SAMPLES)]
+        ramp = [min(high, max(low, low + slope * (j - start + 1))) for j in range(model.BURST_SAMPLES)]
         stimulus.burst(slow, signal.burst(ramp))
-        stimulus.burst(slow, signal.burst([900] * 12 + [-300] * (model.BURST_SAMPLES - 12)))
+        stimulus.burst(slow, signal.burst([high] * 12 + [low] * (model.BURST_SAMPLES - 12)))
     for address in (model.REG_SHORT_THRESH, model.REG_LONG_THRESH, model.REG_PEAK_HEIGHT):
         stimulus.write(address, model.RESET_VALUE[address])
 
