@@ -1,0 +1,122 @@
+# Budgerigar-SEG build
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+# Design
+RTL ?= rtl/seg_pkg.sv $(filter-out rtl/seg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BUILD ?= build/seg
+
+# Tools
+NUM_CORES := 4
+OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
+PYTHON ?= python3
+STAMP := $(PYTHON) flow/stamp.py
+
+# Kit views: every Vt at the slow corner, and the macros' one typical view
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export SEG_PLATFORM := $(PLATFORM_DIR)
+export SEG_SLOW_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*)) $(MACRO_LIBS)
+
+# Synthesis by OpenROAD-flow-scripts. The platform sets DONT_USE_CELLS itself, so the
+# list is given here on the command line, with DFFHQx4 added because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(NUM_CORES) SEG_ROOT=$(CURDIR) \
+	SEG_RTL="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/seg/base
+ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/seg/base
+export SEG_DONT_USE := $(DONT_USE)
+
+# $(call stage,NAME,INPUTS,COMMAND): runs COMMAND unless the stamp of INPUTS is unchanged
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@if $(STAMP) $(BUILD)/$(1).sha256 $@ $(2); then echo "$(1): up to date"; else \
+	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; start=$$(date +%s); \
+	  ( $(3) ) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  $(STAMP) --write $(BUILD)/$(1).sha256 $@ $(2); fi
+endef
+
+# $(call openroad_stage,NAME,EXTRA INPUTS): a project Tcl stage on the previous database
+define openroad_stage
+	$(call stage,$(1),$< flow/$(1).tcl flow/setup.tcl flow/settings.tcl $(2),\
+	  SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD) $(OPENROAD) flow/$(1).tcl)
+endef
+
+CONSTRAINTS := constraints/seg_func.sdc constraints/seg_shift.sdc constraints/seg_common.sdc
+
+.PHONY: synth floorplan place ci-flow check-floorplan FORCE
+
+# Synthesis
+synth: $(BUILD)/synth.odb
+
+$(BUILD)/synth.odb: FORCE
+	$(call stage,synth,$(RTL) flow/config.mk flow/unit_cells.tcl,\
+	  $(ORFS) clean_synth && $(ORFS) synth \
+	  && cp $(ORFS_RESULTS)/1_synth.odb $@ && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v \
+	  && cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/synth_stat.txt \
+	  && SEG_RTLIL=$(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil SEG_LIBS="$(SEG_SLOW_LIBS)" SEG_REPORT=$(BUILD)/reports/synth_units.txt \
+	     yosys -q -c flow/unit_cells.tcl)
+
+# Floorplan: outline, macros, pins, scan flops, taps and power grid
+floorplan: $(BUILD)/power.odb
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb FORCE
+	$(call openroad_stage,floorplan)
+
+$(BUILD)/macros.odb: $(BUILD)/floorplan.odb FORCE
+	$(call openroad_stage,macros)
+
+$(BUILD)/pins.odb: $(BUILD)/macros.odb FORCE
+	$(call openroad_stage,pins)
+
+$(BUILD)/scan.odb: $(BUILD)/pins.odb FORCE
+	$(call openroad_stage,scan)
+
+$(BUILD)/power.odb: $(BUILD)/scan.odb FORCE
+	$(call openroad_stage,power)
+
+# Placement
+place: $(BUILD)/place.odb $(BUILD)/reports/place_cells.png
+
+$(BUILD)/global_place.odb: $(BUILD)/power.odb FORCE
+	$(call openroad_stage,global_place,$(CONSTRAINTS))
+
+$(BUILD)/place.odb: $(BUILD)/global_place.odb FORCE
+	$(call openroad_stage,place,$(CONSTRAINTS))
+
+$(BUILD)/reports/place_cells.png: $(BUILD)/place.odb FORCE
+	$(call stage,images,$< flow/images.tcl,\
+	  SEG_INPUT=$< SEG_IMAGE=$(CURDIR)/$(BUILD)/reports/place QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/images.tcl)
+
+# CI: synthesis through global placement, then the floorplan check on that database
+ci-flow: $(BUILD)/global_place.odb
+	$(MAKE) --no-print-directory check-floorplan PLACED=$<
+
+PLACED ?= $(BUILD)/place.odb
+check-floorplan:
+	$(OPENROAD) -python flow/check_floorplan.py $(PLACED)
+
+FORCE:
+
+# Continuous integration, the README's test command: model, bench with mutants,
+# four-state check, the flow through global placement and the early sign-off run
+.PHONY: ci test-model bench xcheck early
+ci: test-model bench xcheck ci-flow early
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+bench:
+	signoff run signoff/seg.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+xcheck:
+	tb/xcheck.sh
+
+early: $(BUILD)/global_place.odb
+	signoff run signoff/seg.toml --early $< --out build/signoff/early

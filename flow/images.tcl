@@ -1,0 +1,32 @@
+# Layout pictures of one stage, for the reports
+read_db $::env(SEG_INPUT)
+set prefix $::env(SEG_IMAGE)
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+set resolution [expr {[ord::dbu_to_microns [$die dy]] / 1200.0}]
+
+# The picture area is given, because an offscreen window has no view to fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+
+# Whole layout, power grid included
+save_image -area $area -resolution $resolution ${prefix}_all.png
+
+# Cells and macros without the grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+save_image -area $area -resolution $resolution ${prefix}_cells.png
+
+foreach picture [list ${prefix}_all.png ${prefix}_cells.png] {
+  if {![file exists $picture]} {
+    error "No picture in $picture"
+  }
+}

@@ -1,0 +1,24 @@
+# Flow settings shared by the project's stages and the floorplan check
+
+# Floorplan
+set utilisation 0.52
+set aspect 2.0
+set core_margin 2.16
+set south_margin 30.0
+set north_margin 30.0
+
+# Macro rows
+set back_gap 1.0
+set macro_halo 1.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers {M4 M5}
+
+# Scan
+set scan_chains 8
+set link_chain 0
+
+# Placement
+set place_density 0.60
