@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan added the last three
 rows. Each row gives the failing case as found, the fix now in the
 specification, and the testbench run or flow measurement that covers it. Runs
-are named by their plusargs (Budgerigar-SEG specification, Test).
+are named by their plusargs (Budgerigar-SEG verification, Testbench runs).
 
 .. list-table::
    :header-rows: 1
