@@ -53,3 +53,26 @@ so that hold repair still sees the shift paths. Sign-off holds it at 0 in
 Not done in this run: scan stitching (the SI pins are open and ``scan_out``
 is tied low), the clock tree, routing and every check that needs them. The
 placed slack uses ideal clocks.
+
+The floorplan and scan check (``flow/check_floorplan.py``) passed on both the
+global-placement and the placed database. It was seen to fail on each of
+these bad inputs, each made in a scratch copy:
+
+===========================================  ==========================================
+bad input                                    result
+===========================================  ==========================================
+``ev_data`` output delays removed            ``check_setup is not clean: 128 items``
+``ev_rdy`` named for ``ev_ready``            ``Constraint matches nothing``
+a context SRAM turned R180                   "stands R180, not R0 or MY"
+one SRAM moved onto another                  "overlaps"
+one VDD pin disconnected                     "1 supply pins are not on their supply net"
+``ev_valid`` moved to the west edge          "not on the north, east half edge"
+===========================================  ==========================================
+
+The check found one real fault while the flow was written: buffers added by
+timing-driven placement had no supply connection, so the placement stage now
+connects them.
+
+``signoff run --early`` on the global-placement database passed lock,
+placement (taps), constrained, exceptions and sdc, with 31,686 timed
+endpoints and four exceptions.
