@@ -17,7 +17,10 @@ worked out from the specification, not taken from the model: the zero rules
 of the quotient and the root, the order of the two pickers, the mask length,
 the pending bound, a clean step, the no-history burst, the tail's baseline,
 the 1,023 split and the boundary dropped at an event's first sample, the
-registers and the framing rules.
+registers and the framing rules. Each of about 35 deliberate faults planted in
+a copy of the model (a wrong drop rule, tail baseline, mask, pending bound,
+picker order, clamp, rounding, register mask or framing rule) failed at least
+one of them or the check that the committed cases equal a fresh generation.
 
 ==============  =======  ======  ========  ==============================================
 case            beats    bursts  records   what it exercises
