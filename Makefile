@@ -94,6 +94,57 @@ $(BUILD)/reports/place_cells.png: $(BUILD)/place.odb FORCE
 	  SEG_INPUT=$< SEG_IMAGE=$(CURDIR)/$(BUILD)/reports/place QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/images.tcl)
 
+# Stages after placement: both corners, eight threads
+BACKEND_CORES := 8
+export SEG_FAST_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2*)) $(MACRO_LIBS)
+
+# $(call backend_stage,NAME,EXTRA INPUTS)
+define backend_stage
+	$(call stage,$(1),$< flow/$(1).tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(2),\
+	  SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD) openroad -threads $(BACKEND_CORES) -no_init -exit flow/$(1).tcl)
+endef
+
+.PHONY: stitch cts route final signoff clock-report scan-shift
+
+# Scan chains, clock tree and repair
+stitch: $(BUILD)/stitch.odb
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/stitch.odb: $(BUILD)/place.odb FORCE
+	$(call openroad_stage,stitch,$(CONSTRAINTS))
+
+$(BUILD)/cts.odb: $(BUILD)/stitch.odb FORCE
+	$(call backend_stage,cts,$(CONSTRAINTS))
+
+# Routing, fill and the layout
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.gds
+
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb FORCE
+	$(call backend_stage,global_route,$(CONSTRAINTS))
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb FORCE
+	$(call backend_stage,route,$(CONSTRAINTS))
+
+$(BUILD)/final.odb: $(BUILD)/route.odb FORCE
+	$(call backend_stage,finish,$(CONSTRAINTS))
+
+$(BUILD)/final.gds: $(BUILD)/final.odb FORCE
+	$(call stage,stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/final.def $@)
+
+# Sign-off: every check, then the project's own scripts on the final layout
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/seg.toml || status=1; \
+	$(MAKE) --no-print-directory clock-report scan-shift xcheck || status=1; \
+	exit $$status
+
+clock-report: $(BUILD)/final.odb
+	SEG_INPUT=$< SEG_BUILD=$(BUILD) openroad -threads $(BACKEND_CORES) -no_init -exit flow/clock_report.tcl
+
+scan-shift:
+	tb/scan_shift.sh
+
 # CI: synthesis through global placement, then the floorplan check on that database
 ci-flow: $(BUILD)/global_place.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED=$<
@@ -108,6 +159,7 @@ FORCE:
 # four-state check, the flow through global placement and the early sign-off run
 .PHONY: ci test-model bench xcheck early
 ci: test-model bench xcheck ci-flow early
+	@echo "ci: 5 passed, 0 failed"
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -22,3 +22,15 @@ set link_chain 0
 
 # Placement
 set place_density 0.60
+
+# Clock tree: LVT buffers, with the clock wires estimated on M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+
+# Routing
+set route_adjustment 0.25
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
