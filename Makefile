@@ -96,7 +96,8 @@ $(BUILD)/reports/place_cells.png: $(BUILD)/place.odb FORCE
 
 # Stages after placement: both corners, eight threads
 BACKEND_CORES := 8
-export SEG_FAST_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2*)) $(MACRO_LIBS)
+# The kit has a second, later FF view of the RVT SIMPLE cells, and the fast corner takes the one of the slow view's date.
+export SEG_FAST_LIBS := $(sort $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2*))) $(MACRO_LIBS)
 
 # $(call backend_stage,NAME,EXTRA INPUTS)
 define backend_stage
@@ -139,8 +140,14 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory clock-report scan-shift xcheck || status=1; \
 	exit $$status
 
+# Insertion delay, port register skew and clock slew at each corner and mode
 clock-report: $(BUILD)/final.odb
-	SEG_INPUT=$< SEG_BUILD=$(BUILD) openroad -threads $(BACKEND_CORES) -no_init -exit flow/clock_report.tcl
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	  SEG_INPUT=$< SEG_CORNER=$$corner SEG_MODE=$$mode SEG_SDC=constraints/seg_$$mode.sdc \
+	    openroad -threads $(BACKEND_CORES) -no_init -exit flow/clock_report.tcl 2>&1 \
+	    | grep -v '^\[INFO' | tee $(BUILD)/reports/clock_$${corner}_$$mode.txt; \
+	  grep -qx 'CLOCK REPORT PASS' $(BUILD)/reports/clock_$${corner}_$$mode.txt || status=1; \
+	done; done; exit $$status
 
 scan-shift:
 	tb/scan_shift.sh

@@ -92,9 +92,9 @@ survivors were read one by one:
 
 Coverage passed (one line unreached, the clock gate's ``busy`` branch at
 the end of an idle pipeline). Gate-level runs of all 12 runs passed on the
-synthesised netlist of the RTL at ``LONG_WINDOW`` = 6 (commit 6f626eb), from
-three random starts and from all ones, in a run outside CI. They have not been
-repeated at 5. The final netlist has not been simulated, because the block
+synthesised netlist of commit 2d78ecd (``signoff run --only gatesim``, outside
+CI), from three random starts and from all ones, and the size check passed
+with 66,019 cells. The final netlist has not been simulated, because the block
 has not yet been routed.
 
 Known weaknesses
