@@ -16,7 +16,13 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Crossings and reset inputs
-set first_stages [get_pins *.first_stage*/D]
-# Each synchroniser's first stage samples the other clock's Gray counts or a reset pin, neither of which has a phase relation to its clock. The wire is bounded to one core period and has no hold check.
+set gray_stages [get_pins {u_ingress.u_free_sync.first_stage*/D u_burst_reader.u_commit_sync.first_stage*/D}]
+set reset_stages [get_pins {u_core_reset_sync.first_stage*/D u_link_reset_sync.first_stage*/D u_core_reset_link_sync.first_stage*/D}]
+if {$seg_mode eq "func"} {
+  set first_stages [concat $gray_stages $reset_stages]
+} else {
+  set first_stages $gray_stages
+}
+# Each synchroniser's first stage samples the other clock's Gray counts or a reset pin, neither of which has a phase relation to its clock. The wire is bounded to one core period and has no hold check. In shift mode the tester drives the reset pins on its own clock with the shift budget, so there they are timed as ordinary inputs.
 set_max_delay 1111 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages

@@ -16,6 +16,7 @@ if {![info exists ::seg_scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+set seg_mode func
 source constraints/seg_common.sdc
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

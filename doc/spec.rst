@@ -62,7 +62,7 @@ Drift correction
 ~~~~~~~~~~~~~~~~
 
 Each well has a baseline b (u12.0). Every sample of a burst is corrected with
-the baseline that the burst started with:
+the baseline that the burst started with::
 
     c[s] = x[s] - b        (s13.0, range -4095 to 4095)
 
@@ -84,14 +84,14 @@ Windows and t-statistics
 For a window length w (3 for the short detector, L for the long one) the
 left window of point i holds c[i-w] to c[i-1] and the right window holds
 c[i] to c[i+w-1]. With SL, SR their sums and QL, QR their sums of squares
-(c*c is exact, below 2^24):
+(c*c is exact, below 2^24)::
 
     N = |SR - SL|                          (below 2^16)
     V = w*(QL + QR) - SL*SL - SR*SR        (0 <= V < 2^31)
     r = isqrt(V)                           (below 2^16)
 
 The t-statistic of the two windows is N*sqrt(w)/sqrt(V). It is computed in
-u5.4, with M_w = round(256*sqrt(w)) (M_3 = 443, M_5 = 572, M_6 = 627):
+u5.4, with M_w = round(256*sqrt(w)) (M_3 = 443, M_5 = 572, M_6 = 627)::
 
     t = min(511, floor(N*M_w / (16*r)))    if r > 0
     t = 0                                  if r = 0 and N = 0
@@ -160,7 +160,7 @@ after both detectors:
 3. If len is now 1,023, a record is closed with the split flag set, and the
    event in progress becomes empty.
 
-For a closed event of length n with sums S and Q:
+For a closed event of length n with sums S and Q::
 
     mean = trunc(16*S / n)                             (s13.4)
     D = n*Q - S*S                                      (0 <= D < 2^44)
@@ -171,7 +171,7 @@ Rescale
 
 Each well keeps ``shift`` (s12.0), ``scale`` (u9.2, 1 to 2047), two step
 exponents e1, e2 (0 to 3) and two last signs g1, g2 (1 for up). For each
-event record of the well, in order:
+event record of the well, in order::
 
     d = mean - 16*shift                                (s18.0 in 1/16 codes)
     level = sat(trunc(64*d / scale), -32768, 32767)    (s7.8)
@@ -183,7 +183,7 @@ u = 1 when d > 0:
 * shift = sat(shift + 2^e1, -2048, 2047) if u, else sat(shift - 2^e1, ...)
 * g1 = u
 
-and, with a = |d| and ref = 4*scale, if a is not ref, with u = 1 when a > ref:
+and, with ``a = |d|`` and ``ref = 4*scale``, if a is not ref, with u = 1 when a > ref:
 
 * e2 = min(e2 + 1, 3) if u = g2, else e2 = 0
 * scale = sat(scale + 2^e2, 1, 2047) if u, else sat(scale - 2^e2, 1, 2047)

@@ -29,22 +29,22 @@ Cells by unit, from a hierarchical resynthesis of the same netlist with the
 project's ``flow/unit_cells.tcl`` (an estimate, so its sums differ slightly
 from the flat run):
 
-=========================  ===========  ===========
-unit                       cells at 6   cells at 5
-=========================  ===========  ===========
-``u_pipeline.u_event``     22,649       21,309
-``u_pipeline.u_window``    10,543       9,004
-``u_context``              7,334        7,316
-``u_pipeline.u_long_ttest``  6,529      6,304
-``u_pipeline.u_short_ttest`` 6,086      5,995
-``u_pipeline.u_rescale``   5,218        5,206
-``u_egress``               4,880        4,880
-``u_pipeline.u_drift``     1,582        1,376
-``u_burst_reader``         1,080        1,080
-``u_pipeline.u_peak``      592          801
-``u_ingress``              441          441
-``u_config``               433          432
-=========================  ===========  ===========
+=============================  ===========  ===========
+unit                           cells at 6   cells at 5
+=============================  ===========  ===========
+``u_pipeline.u_event``         22,649       21,309
+``u_pipeline.u_window``        10,543       9,004
+``u_context``                  7,334        7,316
+``u_pipeline.u_long_ttest``    6,529        6,304
+``u_pipeline.u_short_ttest``   6,086        5,995
+``u_pipeline.u_rescale``       5,218        5,206
+``u_egress``                   4,880        4,880
+``u_pipeline.u_drift``         1,582        1,376
+``u_burst_reader``             1,080        1,080
+``u_pipeline.u_peak``          592          801
+``u_ingress``                  441          441
+``u_config``                   433          432
+=============================  ===========  ===========
 
 The event builder dominates. It holds the mean divider, the deviation square
 root and divider (a 44-bit root and a 16-bit quotient, one stage a bit), and

@@ -1,6 +1,9 @@
 include = "signoff/seg.limits.toml"
 design = "design.json"
 
+# At about 90,000 instances after the tree and repair, the tools take longer than their stock time-outs allow.
+patience = 3
+
 [files]
 synth = "build/seg/synth.v"
 odb = "build/seg/final.odb"

@@ -11,24 +11,28 @@ the sign-off's own timing is the flat timing.
 
 <img src="runs/images/02-place-cells.png" width="160" alt="placed layout">
 
-**Status: not signed off.** The design is placed and meets the core clock at
-placement. Scan stitching, the clock trees, routing, GDS and the ECO revision
-are not done yet, so most sign-off checks have not run.
+**Status: not signed off.** The design is placed, scan-stitched, clocked,
+routed and streamed to GDS once (run 03), but the routing is not clean and
+sign-off fails on hold, clock slew and insertion delay, IR drop, routing and
+LVS. Every open item stands in `signoff/pending` with its figure. The ECO
+revision has not been started.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +64.2 ps placed, ideal clocks | run 02 |
-| hold at FF | >= 0 | +12.6 ps placed, ideal clocks | run 02 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +34.3 ps routed (+64.2 placed) | run 03 |
+| hold at FF | >= 0 | -9.6 ps routed, 17 SRAM pins | run 03 |
 | throughput | <= 68 cycles a burst | 68 | bench, commit 2d78ecd |
 | cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,036 | run 02 |
 | macros | 17 | 17 | run 02 |
 | starting utilisation | 52% | 52.0% (53.3% placed) | run 02 |
 | outline | about twice as tall as wide | 237.2 x 474.7 um core | run 02 |
-| SLVT share | <= 35% of cells | 6.7% placed | run 02 |
-| clock insertion delay | <= 350 ps, both clocks | not built | |
-| static IR drop | <= 2% per rail | not run | |
+| SLVT share | <= 35% of cells | 5.8% routed | run 03 |
+| clock insertion delay | <= 350 ps, both clocks | clk 363.6 ps, link_clk 85 ps at SS | run 03 |
+| static IR drop | <= 2% per rail | VDD 5.09%, VSS 8.97% | run 03 |
+| scan shift mode | all paths met | setup -3.58 ns on rst_n (SDC since fixed, not re-timed) | run 03 |
+| routing and LVS | clean | 1,985 router violations, 69 shorts | run 03 |
 | ECO event link budgets | 555 ps | not started | |
 
 Figures of runs are recorded in `runs/`, each with the commit it ran on.
@@ -62,6 +66,8 @@ This is what `.ci/run` calls after installing its packages. It runs the model's
 unit tests, `signoff run signoff/seg.toml --only lock,design,bench,mutants`,
 the four-state check, the flow through global placement with the floorplan
 and scan check, and `signoff run --early` on the placed database. It takes
-about 20 minutes. `make place` runs the flow to detailed placement. Each stage
+about 20 minutes. `make place` runs the flow to detailed placement, `make final` on to the
+GDS, and `make signoff` through every check and the project's own scripts
+(scan shift simulation, clock report, four-state check). Each stage
 saves `build/seg/STAGE.odb` and reruns only when the content of its inputs
 changes.
