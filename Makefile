@@ -127,18 +127,38 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/global_route.odb FORCE
 	$(call backend_stage,route,$(CONSTRAINTS))
 
-$(BUILD)/final.odb: $(BUILD)/route.odb FORCE
+$(BUILD)/route_repair.odb: $(BUILD)/route.odb FORCE
+	$(call backend_stage,route_repair,$(CONSTRAINTS))
+
+$(BUILD)/final.odb: $(BUILD)/route_repair.odb FORCE
 	$(call backend_stage,finish,$(CONSTRAINTS))
 
 $(BUILD)/final.gds: $(BUILD)/final.odb FORCE
 	$(call stage,stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/final.def $@)
 
-# Sign-off: every check, then the project's own scripts on the final layout
+# Sign-off: every check, then the project's own scripts on the final layout. RECORD=--record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_CORES := 12
+RECORD ?=
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/seg.toml || status=1; \
-	$(MAKE) --no-print-directory clock-report scan-shift xcheck || status=1; \
+	signoff run signoff/seg.toml -j $(SIGNOFF_CORES) $(RECORD) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The project's own checks of the targets that sign-off does not measure
+.PHONY: own-checks final-floorplan vt-mix
+own-checks:
+	@status=0; for check in clock-report scan-shift xcheck final-floorplan vt-mix; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; exit $$status
+
+final-floorplan: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory check-floorplan PLACED=$<
+
+vt-mix: $(BUILD)/final.odb
+	openroad -no_init -exit -python flow/vt_mix.py $< 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/reports/vt_mix.txt; \
+	grep -qx 'VT MIX PASS' $(BUILD)/reports/vt_mix.txt
 
 # Insertion delay, port register skew and clock slew at each corner and mode
 clock-report: $(BUILD)/final.odb
@@ -162,7 +182,7 @@ check-floorplan:
 
 FORCE:
 
-# Continuous integration, the README's test command: model, bench with mutants,
+# Continuous integration, the README's test command: model, bench with coverage and mutants,
 # four-state check, the flow through global placement and the early sign-off run
 .PHONY: ci test-model bench xcheck early
 ci: test-model bench xcheck ci-flow early
@@ -172,7 +192,7 @@ test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 bench:
-	signoff run signoff/seg.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 xcheck:
 	tb/xcheck.sh

@@ -4,10 +4,12 @@ Budgerigar-SEG verification
 The block is checked against a reference model in Python (``model/``), which
 follows the specification step by step and has no notion of cycles. The model
 writes six test cases into ``tests/cases/``, each a stimulus file and the
-records it must give. The top-level testbench (``tb/seg_tb.sv``) was written
-from the specification and the interface, not from the RTL. It drives the
-stimulus on the ingress port, applies gaps and resets exactly as the stimulus
-says, and compares every record on the event port with the expected one.
+records it must give. In the expected file a line ``P`` closes the records of
+each burst or configuration packet, and a line ``R`` marks a core reset. The
+top-level testbench (``tb/seg_tb.sv``) was written from the specification and
+the interface, not from the RTL. It drives the stimulus on the ingress port,
+applies gaps and resets exactly as the stimulus says, and compares every
+record on the event port with the expected one.
 
 Model and cases
 ---------------
@@ -21,6 +23,8 @@ registers and the framing rules. Each of about 35 deliberate faults planted in
 a copy of the model (a wrong drop rule, tail baseline, mask, pending bound,
 picker order, clamp, rounding, register mask or framing rule) failed at least
 one of them or the check that the committed cases equal a fresh generation.
+One more check covers the ``P`` lines, and it failed on a copy of the
+generator that left them out for packets without records.
 
 ==============  =======  ======  ========  ==============================================
 case            beats    bursts  records   what it exercises
@@ -37,7 +41,9 @@ limits          7,862    462     670       flat and clipped wells, 1,023 splits 
 reset_link      955      40      476       a link reset in each of the 17 beats of a packet
 reset_core      911      52      599       core resets in mid-traffic and after a drain,
                                            both resets together
-backpressure    816      48      642       a dense stream for long ``ev_ready`` holds
+backpressure    817      48      643       a dense stream for long ``ev_ready`` holds, a
+                                           configuration read where the credits of the
+                                           first hold run out
 ==============  =======  ======  ========  ==============================================
 
 Testbench runs
@@ -68,6 +74,21 @@ The bench checks the prefix rule at each core reset, that ``ev_data`` and
 the interface's bounds in reset, and that no record arrives after the last
 expected one. The workload run gives 68 cycles a burst.
 
+The runs with ``ready=hold`` also check the burst buffer whenever the input
+has stalled for 2,000 link cycles. By then the scheduler has carried out every
+packet that the output credits allow. Each credit is one FIFO entry, a burst
+needs 33 to start and keeps one for each record it gives, a configuration
+packet needs and keeps one, and each record taken on the ``ev_`` port gives its
+credit back. The bench follows these rules with the ``P`` lines of the expected
+file, from the first packet of the segment to the first one that must wait.
+That packet, the packets behind it and the burst still arriving must hold
+exactly 128 beats, because ``in_ready`` falls only once the burst buffer is
+full. A reserved header counts as a one-beat packet that the reader drops when
+it gets there. The backpressure run stalls four times, each time with 128
+beats held. The bench also checks that the packets it counts by the framing
+rules agree with the ``P`` lines, and that check failed on an expected file
+with one ``P`` line removed.
+
 ``tb/xcheck.sh`` runs a short four-state simulation in Icarus (sweep, three
 configuration packets, three bursts) and fails on any unknown value of
 ``in_ready``, ``ev_valid``, or ``ev_data`` while valid. It was seen to fail
@@ -76,26 +97,72 @@ with 10,344 unknown samples when run without reset.
 Sign-off's checks of the bench
 ------------------------------
 
-On commit 2d78ecd, ``signoff run --only lock,design,bench,mutants`` passed. The
-general draw caught 26 of 30 mutants and the control draw passed. The four
-survivors were read one by one:
+We ran ``signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants
+-j 4`` on commit 226a55c, then again with the buffer check and the new
+backpressure case. Both runs passed every check that they ran.
 
-* ``seg_burst_reader`` releases one beat of the burst buffer a cycle later
-  (``release_target``). Only ``in_ready``'s timing changes, which no record
-  shows.
-* ``seg_activity`` keeps the pipeline's clock gate open. Only power changes.
-* ``seg_context`` blocks a prefetch read whenever a write-back is pending in
-  either bank. Only the read's timing changes, and the schedule has slack.
-* The short t-test's root, stage 1, low remainder bit. It can only matter for
-  V of 2^26 or more, while three 12-bit samples on either side give at most
-  about 6.7e7, so no input may reach it.
+=================================  ======================  ======================
+figure                             commit 226a55c          with the buffer check
+=================================  ======================  ======================
+bench runs passing                 12 of 12                12 of 12
+lines covered                      873 of 873 (100 %)      873 of 873 (100 %)
+branches covered                   400 of 401 (99.75 %)    400 of 401 (99.75 %)
+general draw caught (bar 26)       26 of 30                27 of 30
+control draw caught (bar 14)       20 of 20                20 of 20
+wall time on 4 cores               4 min 13 s              4 min 22 s
+=================================  ======================  ======================
 
-Coverage passed (one line unreached, the clock gate's ``busy`` branch at
-the end of an idle pipeline). Gate-level runs of all 12 runs passed on the
-synthesised netlist of commit 2d78ecd (``signoff run --only gatesim``, outside
-CI), from three random starts and from all ones, and the size check passed
-with 66,019 cells. The final netlist has not been simulated, because the block
-has not yet been routed.
+Every module reaches all of its lines and branches except ``seg_activity``,
+where the counter's ``else if (busy)`` (line 32) is never found false. That
+register runs on the gated clock, and the gate is closed exactly when neither
+``smp_valid`` nor ``busy`` holds, so the missing arm can only run with
+``scan_en`` high. One mutant of the control draw changes only a RAM's idle
+pins and was set aside and redrawn.
+
+The survivor at ``release_target`` of ``seg_burst_reader`` (the release after
+a configuration or reserved packet goes to the packet's own beat, not the one
+after it) is now caught. It leaves that beat in the burst buffer until the next
+burst's beats are read, so a buffer that fills behind a configuration packet
+takes 127 beats, not 128. The backpressure run fails on it at its first stall.
+The three survivors left change nothing at the ports. For each, we patched a
+copy of the RTL outside the repository and compared ``in_ready``, ``ev_valid``
+and ``ev_data`` cycle by cycle in all 12 runs with those of the design, and
+they were identical.
+
+* ``seg_activity`` keeps the pipeline's clock gate open (``smp_valid`` stuck
+  at 1 in the gate's enable). Only power changes. The specification leaves
+  the clock gates' timing free, and sign-off's proof of such an enable did not
+  finish on this design.
+* ``seg_context`` blocks the prefetch read in every write-back cycle, not only
+  when the write-back goes to the same bank. This matters only when the next
+  header becomes known in exactly that cycle (cycle 56 of the schedule) for a
+  well in the other bank. The read then leaves a cycle later, its data reaches
+  the shadow register by cycle 62, and the next burst still starts at cycle 68
+  because the cadence holds it there. None of the 12 runs meets that cycle. The
+  specification gives the read cycle only in its internal schedule, and nothing
+  at the ports depends on it.
+* The short t-test's root, stage 1, low remainder bit stuck at 0. That bit is
+  the low bit of V[29:26] minus the square of the first two root bits, so it
+  can be 1 only for V of 2^27 or more. The corrected samples of one window
+  span at most 4,096 codes (12-bit samples and a baseline step of one), so each
+  side adds at most 2 x 4096^2 and V stays at or below 2^26. No input reaches it.
+
+Gate-level runs of all 12 runs passed on the synthesised netlist of commit
+2d78ecd (``signoff run --only gatesim``, outside CI), from three random starts
+and from all ones, and the size check passed with 66,019 cells. They have not
+been repeated with the buffer check. The final netlist has not been simulated.
+
+Continuous integration
+----------------------
+
+From RTL freeze on, ``make bench`` runs ``--only
+lock,design,bench,coverage,mutants``. On 4 cores of the shared machine this
+took between 3 min 52 s and 4 min 22 s of wall time in three runs (about 14
+minutes of CPU), against 3 min 59 s without coverage. Coverage runs beside the
+mutants (about 250 s), so it adds about a minute of CPU and little wall time.
+With the flow through global placement at about 12 minutes, CI stays within
+its 20 minutes if the model tests, the four-state check and the early sign-off
+run take under about 4 minutes together.
 
 Known weaknesses
 ----------------
@@ -111,3 +178,9 @@ Known weaknesses
   the long detector with the thresholds written.
 * The baseline's limits (b < 4095, b > 0) can never bind, because no sample
   lies outside 0 to 4095.
+* The interface gives no bound on how soon ``in_ready`` rises after a packet
+  has been read, so the bench checks the burst buffer's fill at a stall but
+  not the timing of ``in_ready``.
+* The buffer check takes a packet whose header the reader has read ahead as
+  still held in the buffer. The interface implies this (the buffer is full
+  until a packet has been read) but does not say it.

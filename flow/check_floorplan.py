@@ -306,6 +306,37 @@ check(len(domains.get("link_clk", [])) > 0 and len(domains.get("clk", [])) >= SC
       "too few flops for one link chain and seven core chains")
 
 stitched = [inst for inst in flops if inst.findITerm("SI") is not None and inst.findITerm("SI").getNet() is not None]
+
+
+def is_repeater(inst):
+    """A buffer or inverter that repair or port buffering put into a net."""
+    master = inst.getMaster()
+    inputs = [t for t in inst.getITerms() if t.isInputSignal()]
+    outputs = [t for t in inst.getITerms() if t.isOutputSignal()]
+    return not master.isSequential() and re.match(r"(BUF|INV|HB)", master.getName()) and len(inputs) == 1 and len(outputs) == 1
+
+
+def scan_loads(net, index):
+    """Scan inputs and the chain's scan output reached from a net, through repeaters."""
+    found, queue, seen = [], [net], set()
+    while queue:
+        net = queue.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        found += [b for b in net.getBTerms() if b.getName() == f"scan_out[{index}]"]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SI":
+                found.append(iterm)
+            elif is_repeater(iterm.getInst()):
+                output = [t for t in iterm.getInst().getITerms() if t.isOutputSignal()][0]
+                if output.getNet() is not None:
+                    queue.append(output.getNet())
+    return found
+
+
 if not stitched:
     print("scan chains are not stitched yet")
 else:
@@ -314,20 +345,20 @@ else:
         port = block.findBTerm(f"scan_in[{index}]")
         net = port.getNet() if port else None
         chain = []
+        ended = False
         while net is not None:
-            loads = [t for t in net.getITerms() if t.getMTerm().getName() == "SI"]
-            ends = [b for b in net.getBTerms() if b.getName() == f"scan_out[{index}]"]
-            if ends or not loads:
+            loads = scan_loads(net, index)
+            check(len(loads) == 1, f"chain {index} branches or stops at {net.getName()}")
+            if len(loads) != 1 or isinstance(loads[0], odb.dbBTerm):
+                ended = len(loads) == 1
                 break
-            check(len(loads) == 1, f"chain {index} branches at {net.getName()}")
             flop = loads[0].getInst()
             if flop in chain:
                 check(False, f"chain {index} loops at {flop.getName()}")
                 break
             chain.append(flop)
             net = flop.findITerm("QN").getNet()
-        check(bool(chain) and net is not None and any(b.getName() == f"scan_out[{index}]" for b in net.getBTerms()),
-              f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+        check(bool(chain) and ended, f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
         clocks = {flop_clock(flop) for flop in chain}
         check(len(clocks) == 1, f"chain {index} mixes clocks {sorted(clocks, key=str)}")
         expected = "link_clk" if index == link_chain else "clk"

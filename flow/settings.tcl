@@ -32,6 +32,9 @@ set clock_cluster_diameter 60
 # Routing
 set route_adjustment 0.25
 
+# Repair: extra hold margin at the SRAM pins
+set sram_hold_margin 30
+
 # Fill: rows take the filler of their own threshold voltage
 set fill_cells {}
 foreach vt {L R SL} {

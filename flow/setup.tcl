@@ -43,4 +43,11 @@ proc read_constraints {{sdc constraints/seg_func.sdc}} {
   if {[llength $problems]} {
     error "check_setup is not clean: [llength $problems] items, such as [lrange $problems 0 4]"
   }
+
+  # The SRAM pins lost up to 20 ps of hold between estimated and extracted wires, so the flow repairs paths
+  # into them with 30 ps beyond the specification's hold uncertainty. Sign-off reads the SDC without this.
+  set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input && name =~ *clk"]
+  if {[llength $sram_clocks] && $::sram_hold_margin > 0} {
+    set_clock_uncertainty -hold [expr {8 + $::sram_hold_margin}] $sram_clocks
+  }
 }
