@@ -510,6 +510,7 @@ class Parser:
 class Segmenter:
     def __init__(self):
         self.statistics = Statistics()
+        self.packets = 0
         self.reset_core()
 
     def reset_core(self):
@@ -522,6 +523,7 @@ class Segmenter:
             packet = self.parser.take(item[1])
             if packet is None:
                 return []
+            self.packets += 1
             return [("E", record) for record in self.core.packet(packet)]
         if kind == "L":
             self.parser = Parser()
@@ -569,6 +571,11 @@ def format_expected(item):
 if __name__ == "__main__":
     if len(sys.argv) != 2:
         sys.exit("usage: seg_model.py CASE.stim")
+    segmenter = Segmenter()
     with open(sys.argv[1]) as stim:
-        for item in run(parse_stimulus(stim.read())):
-            print(format_expected(item))
+        for item in parse_stimulus(stim.read()):
+            packets = segmenter.packets
+            for output in segmenter.apply(item):
+                print(format_expected(output))
+            if segmenter.packets != packets:
+                print("P")

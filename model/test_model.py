@@ -296,6 +296,17 @@ def test_context_round_trip():
     assert model.CLEARED_CONTEXT == 0b10 << 144
 
 
+def test_expected_file_marks_every_packet():
+    case = gen_cases.Stimulus("marks", [])
+    case.read(0x05)
+    case.beats([gen_cases.reserved_header(3)])
+    case.beats(beats(7, [100] * 64)[:5])
+    case.beats(beats(7, [100] * 64))
+    _, expected, _ = gen_cases.render(case)
+    assert [line for line in expected.splitlines() if line[0] != "#"] == [
+        f"E {response(2, 0x05, 0, 0):032x}", "P", "P"]
+
+
 def test_unparsed_line_is_an_error():
     assert model.parse_stimulus("# note\nB 8000000000000001\nG 3\nW\n") == [
         ("B", 1 << 63 | 1), ("G", 3), ("W",)]

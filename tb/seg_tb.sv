@@ -21,6 +21,11 @@ module seg_tb;
   localparam int MAX_PRINTED = 20;
   localparam int MAX_FAULTS = 200;
 
+  localparam int BUFFER_BEATS = 128;
+  localparam int FIFO_ENTRIES = 256;
+  localparam int BURST_CREDITS = 33;
+  localparam int BURST_BEATS = 16;
+
   // Run options
   string case_name;
   string ready_mode;
@@ -66,6 +71,9 @@ module seg_tb;
   logic [127:0] expected[$];
   int segment_base[$];
   int segment_length[$];
+  int packet_records[$];
+  int packet_base[$];
+  int packet_count[$];
   string tokens[$];
   int stimulus_beats;
   int stimulus_resets;
@@ -111,6 +119,11 @@ module seg_tb;
   int hold_count;
   int blocked_cycles;
   bit throughput_valid;
+
+  // Packets committed since the core reset, as the framing rules give them
+  byte held_kind[$];
+  int held_length[$];
+  int partial_beats;
 
   // Reporting
   task automatic fault(input string message, input bit always_print = 1'b0);
@@ -261,6 +274,7 @@ module seg_tb;
   task automatic read_expected(input string path);
     int file;
     int line_number;
+    int packet_mark;
     string line;
     logic [127:0] value;
     file = $fopen(path, "r");
@@ -270,6 +284,8 @@ module seg_tb;
     end
     line_number = 0;
     segment_base.push_back(0);
+    packet_base.push_back(0);
+    packet_mark = 0;
     while ($fgets(line, file) != 0) begin
       line_number++;
       split_line(line);
@@ -277,15 +293,25 @@ module seg_tb;
         continue;
       if (tokens[0] == "E" && tokens.size() == 2 && parse_hex(tokens[1], 32, value)) begin
         expected.push_back(value);
-      end else if (tokens[0] == "R" && tokens.size() == 1) begin
+      end else if (tokens[0] == "P" && tokens.size() == 1) begin
+        packet_records.push_back(expected.size() - packet_mark);
+        packet_mark = expected.size();
+      end else if (tokens[0] == "R" && tokens.size() == 1 && expected.size() == packet_mark) begin
         segment_length.push_back(expected.size() - segment_base[$]);
         segment_base.push_back(expected.size());
+        packet_count.push_back(packet_records.size() - packet_base[$]);
+        packet_base.push_back(packet_records.size());
       end else begin
         fault($sformatf("%s line %0d not understood: %s", path, line_number, line));
         finish_run();
       end
     end
+    if (expected.size() != packet_mark) begin
+      fault($sformatf("%s ends with records of no packet", path));
+      finish_run();
+    end
     segment_length.push_back(expected.size() - segment_base[$]);
+    packet_count.push_back(packet_records.size() - packet_base[$]);
     $fclose(file);
   endtask
 
@@ -376,6 +402,10 @@ module seg_tb;
   task automatic core_reset_falls();
     $display("core reset %0d at %0.3f ns: %0d of %0d records of the segment received", segment,
              $realtime, received_in_segment, segment_length[segment]);
+    check_packet_count();
+    held_kind.delete();
+    held_length.delete();
+    partial_beats = 0;
     segment++;
     received_in_segment = 0;
     monitor_active = 1'b0;
@@ -412,6 +442,7 @@ module seg_tb;
     if (kind == "L" || kind == "A") begin
       link_fall_ns = $realtime;
       link_rst_n = 1'b0;
+      partial_beats = 0;
     end
     if (kind == "C" || kind == "A")
       core_reset_falls();
@@ -429,6 +460,81 @@ module seg_tb;
     if (kind == "C" || kind == "A")
       core_reset_rises();
     last_progress_ns = $realtime;
+  endtask
+
+  // Packets by the framing rules. A reserved header is a one-beat packet
+  // that the block drops without a response, so the expected records do not
+  // mark it.
+  task automatic frame_beat(input logic [63:0] beat);
+    if (beat[63]) begin
+      partial_beats = 0;
+      if (beat[62:60] == 3'd0) begin
+        partial_beats = 1;
+      end else begin
+        held_kind.push_back(beat[62:60] <= 3'd2 ? "C" : "X");
+        held_length.push_back(1);
+      end
+    end else if (partial_beats > 0) begin
+      partial_beats++;
+      if (partial_beats == BURST_BEATS + 1) begin
+        held_kind.push_back("B");
+        held_length.push_back(BURST_BEATS + 1);
+        partial_beats = 0;
+      end
+    end
+  endtask
+
+  function automatic int marked_packets();
+    int count;
+    count = 0;
+    foreach (held_kind[i])
+      count += held_kind[i] != "X";
+    return count;
+  endfunction
+
+  task automatic check_packet_count();
+    if (marked_packets() != packet_count[segment])
+      fault($sformatf("segment %0d: %0d packets committed, but the expected records give %0d", segment,
+                      marked_packets(), packet_count[segment]));
+  endtask
+
+  // Burst buffer at a stall. By then every packet that the output credits
+  // allow has been carried out, and the next one waits for credits with its
+  // header read but still held. It, the packets behind it and the burst still
+  // arriving must fill the buffer, because in_ready falls only once the buffer
+  // is full.
+  task automatic check_full_buffer();
+    int credits;
+    int packet;
+    int marked;
+    int held;
+    credits = FIFO_ENTRIES + received_in_segment;
+    packet = 0;
+    marked = 0;
+    while (packet < held_kind.size()) begin
+      if (held_kind[packet] == "B" && credits < BURST_CREDITS)
+        break;
+      if (held_kind[packet] == "C" && credits < 1)
+        break;
+      if (held_kind[packet] != "X") begin
+        if (marked >= packet_count[segment]) begin
+          fault($sformatf("segment %0d: more packets taken than the expected records give", segment));
+          return;
+        end
+        credits -= packet_records[packet_base[segment] + marked];
+        marked++;
+      end
+      packet++;
+    end
+    held = partial_beats;
+    for (int i = packet; i < held_kind.size(); i++)
+      held += held_length[i];
+    if (held != BUFFER_BEATS)
+      fault($sformatf("in_ready low with %0d beats in the burst buffer behind %0d packets carried out, expected %0d",
+                      held, packet, BUFFER_BEATS));
+    else
+      $display("burst buffer full with %0d beats behind %0d packets carried out, %0d credits left", held, packet,
+               credits);
   endtask
 
   // Driver
@@ -451,6 +557,7 @@ module seg_tb;
     end
     beats_taken++;
     last_progress_ns = $realtime;
+    frame_beat(beat);
     if (beat[63] && beat[62:60] == 3'd0) begin
       burst_start_cycle.push_back(core_cycle);
       bursts_taken++;
@@ -518,6 +625,7 @@ module seg_tb;
     driver_done = 1'b1;
 
     // Drain
+    check_packet_count();
     while (received_in_segment < segment_length[segment])
       @(posedge clk);
     repeat (END_QUIET_CYCLES)
@@ -565,6 +673,7 @@ module seg_tb;
       end else if (blocked_cycles >= HOLD_BLOCKED_CYCLES) begin
         if (!ev_valid)
           fault($sformatf("in_ready low for %0d link cycles with no record offered", blocked_cycles));
+        check_full_buffer();
         hold_count++;
         $display("ev_ready released at %0.3f ns after the input stalled: %0d beats taken, %0d records received",
                  $realtime, beats_taken, received_total);
@@ -688,6 +797,7 @@ module seg_tb;
     hold_until_cycle = 0;
     hold_count = 0;
     blocked_cycles = 0;
+    partial_beats = 0;
     stimulus_beats = 0;
     stimulus_resets = 0;
     stimulus_waits = 0;
