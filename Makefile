@@ -136,6 +136,38 @@ $(BUILD)/final.odb: $(BUILD)/route_repair.odb FORCE
 $(BUILD)/final.gds: $(BUILD)/final.odb FORCE
 	$(call stage,stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/final.def $@)
 
+# Hand-off views of the final layout for chip integration. An existing final.odb is taken as it is, so
+# that the views never start the flow again, and a fresh checkout builds it first.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/seg_top,.lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+VIEW_ENV := SEG_INPUT=$(BUILD)/final.odb SEG_VIEWS=$(VIEWS) SEG_REPORTS=$(BUILD)/reports
+
+# $(call view_step,LOG,COMMAND)
+define view_step
+	echo "views: $(1), log in $(BUILD)/logs/views_$(1).log"; \
+	  ( $(2) ) > $(BUILD)/logs/views_$(1).log 2>&1 || { tail -40 $(BUILD)/logs/views_$(1).log; exit 1; }
+endef
+
+.PHONY: views
+views: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
+	@rm -rf $(VIEWS) $(BUILD)/reports/views_*
+	@mkdir -p $(VIEWS) $(BUILD)/logs $(BUILD)/reports
+	@$(call view_step,layout,$(VIEW_ENV) $(OPENROAD) flow/views.tcl)
+	@for corner in slow fast; do \
+	  $(call view_step,$$corner,$(VIEW_ENV) SEG_CORNER=$$corner $(OPENROAD) flow/views_timing.tcl); \
+	done
+	@for mode in func shift; do \
+	  $(call view_step,$$mode,$(VIEW_ENV) SEG_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl); \
+	done
+	@for corner in slow fast; do \
+	  $(call view_step,check_$$corner,$(VIEW_ENV) SEG_CORNER=$$corner sta -no_splash -exit flow/views_check.tcl); \
+	  grep -A6 '^Model against flat timing' $(BUILD)/logs/views_check_$$corner.log; \
+	done | tee $(BUILD)/reports/views_check.txt
+	@for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(VIEW_FILES)) written in $(VIEWS)"
+
 # Sign-off: every check, then the project's own scripts on the final layout. RECORD=--record writes the
 # run's figures to runs/signoff.csv.
 SIGNOFF_CORES := 12

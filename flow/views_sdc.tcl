@@ -1,0 +1,17 @@
+# Constraints of one mode written flat, as sign-off reads them on the final layout at the slow corner
+set mode $::env(SEG_MODE)
+source $::env(SEG_PLATFORM)/liberty_suppressions.tcl
+foreach lib $::env(SEG_SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(SEG_INPUT)
+set top [[ord::get_db_block] getName]
+set views $::env(SEG_VIEWS)
+read_spef $views/$top.spef
+
+# Each port delay names the register nearest the mean clock arrival as its reference pin, so the
+# parasitics are read first.
+set ::clock_tree_built 1
+read_sdc constraints/seg_$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc -digits 3 $views/${top}_$mode.sdc
