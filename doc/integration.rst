@@ -66,11 +66,58 @@ buffer already takes up to 128 beats.
 Supply
 ------
 
-The block has one supply pair, VDD and VSS, on its M9 straps. Static IR drop
-is judged with the block fed where the parent's bump array lands, one bump per
-rail every 50 um, each a 16 um pad over an M9 strap. The parent must give
-every copy at least that bump density over the block, because the 2% budget
-for each rail is used by the block alone. Each SRAM is counted at 2 mW.
+The block has one supply pair, VDD and VSS, brought out on its M9 straps,
+which run north to south over the whole core. Each rail has a 2 um strap every
+6 um, and the two rails alternate 3 um apart. Below them an M8 mesh of 1.6 um
+straps on a 5.4 um pitch per rail feeds the M5 and M6 straps, the SRAMs' M4
+supply pins and the M1 and M2 rails. M7 carries no supply straps, only the
+small landings of the via stacks from M5 to M8.
+
+The parent is expected to land a flip-chip bump array on the M9 straps with
+one bump of each rail every 50 um in both directions. The two rails are
+staggered by 25 um in x and in y, so that each VDD bump has four VSS bumps at
+35 um. A bump pad is taken as 16 um square, and it connects to every M9 strap
+of its rail that lies wholly under it, which is two or three straps wherever
+the pad falls. The parent must give every copy at least this bump density over
+the block and pads wholly inside the core.
+
+Static IR drop is judged against this array, centred on the core. Counted from
+the core's lower left corner, which is 2.16 um inside the die's, the bumps
+stand on a 25 um grid at x = 18.6 + 25i (i = 0 to 8) and y = 12.3 + 25j
+(j = 0 to 18). VDD takes the sites with i even and j odd (45 bumps), and VSS
+those with i odd and j even (40 bumps). Sign-off reads the array as
+the source points under ``[power]`` in the sign-off configuration, eight 2 um
+squares along each strap under each pad. Each SRAM is counted at 2 mW on top
+of its Liberty power.
+
+The specification allows 2% of the 0.7 V supply (14 mV) on each rail. This
+budget is used by the block alone, so the parent's own drop from the bumps
+down to the M9 straps must be budgeted separately. The grid was sized for
+about 1.5% on the routed design of run 03, to leave margin for the
+routed design that sign-off will see:
+
+=====================================  =========  =========
+feed and grid                          VDD        VSS
+=====================================  =========  =========
+run 03 grid, run 03 feed pattern       5.09 %     8.97 %
+run 03 grid, staggered array           7.97 %     8.31 %
+present grid, staggered array          1.19 %     0.90 %
+present grid, rails swapped            1.08 %     1.06 %
+=====================================  =========  =========
+
+These figures come from the static solver on run 03's placement and
+instance powers with the grid rebuilt, at the same layer resistances as
+sign-off. They are not yet a sign-off result. On run 03's grid a pad does not
+always cover a whole strap, so there each bump was moved onto the nearest
+strap of its rail. The swapped case gives VDD the VSS sites and the reverse,
+to show how much the result depends on where the array falls.
+
+In run 03 the worst points were the burst buffer's register files in the
+south margin, each of which draws about 5 mW on 8.4 by 28 um. Their drop is
+now 5.0 mV on VDD and 3.2 mV on VSS, and the context SRAMs and the event FIFO
+stay under 3.5 mV. The worst point is now the row of clock leaf buffers along
+the south edge of the channel between the register files (8.3 mV on VDD),
+which hangs about 5 um of M5 below the nearest M8 strap of its rail.
 
 Throughput
 ----------
