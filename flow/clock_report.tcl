@@ -12,7 +12,12 @@ set block [ord::get_db_block]
 # The specification's insertion delay limit at the slow corner
 set insertion_limit 350.0
 
+# Extraction alone leaves the timer without parasitics, so they go through a SPEF file.
+set spef [file join [file dirname $::env(SEG_INPUT)] clock_report_$corner.spef]
 extract_parasitics -ext_model_file $::env(SEG_PLATFORM)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+file delete $spef
 set ::clock_tree_built 1
 set sdc_files [split $::env(SEG_SDC)]
 foreach sdc $sdc_files {

@@ -42,7 +42,7 @@ global_route -start_incremental
 
 # Hold: one buffer a round ahead of each failing pin, until none fails. Nets without parasitics count
 # as having no wire, so a new buffer's delay is not overstated.
-set hold_target 5.0
+set hold_target 0.0
 set hold_buffer BUFx2_ASAP7_75t_R
 set added 0
 for {set round 0} {$round < 4} {incr round} {
@@ -110,7 +110,7 @@ foreach line [split $slew_report "\n"] {
 puts "$added hold buffers, $upsized drivers upsized"
 
 if {$added || $upsized} {
-  # Only new and resized cells move in legalisation, so the routing of the rest stands.
+  # Only new and resized cells move in legalisation, so the rest keep their guides.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -126,27 +126,18 @@ if {$added || $upsized} {
   }
   check_placement -verbose
 
-  # Nets on a new, resized or moved cell lose their wires and are routed again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
+  # Every signal net loses its wires and is routed again from the new guides. The detailed router routes
+  # each net that has guides afresh over any old wires, so keeping the untouched nets' wires gave
+  # hundreds of thousands of shorts.
+  set nets 0
+  foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && ![$net isSpecial]} {
       odb::dbWire_destroy $wire
+      incr nets
     }
   }
-  puts "[dict size $touched] nets routed again"
+  puts "$nets nets routed again"
   global_connect
   global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
   detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
