@@ -23,11 +23,15 @@ set link_chain 0
 # Placement
 set place_density 0.60
 
-# Clock tree: LVT buffers, with the clock wires estimated on M5
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 30
-set clock_cluster_diameter 60
+# Clock tree: SLVT buffers, with the clock wires estimated on M5
+set clock_port_buffer BUFx24_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_sram_buffer BUFx16f_ASAP7_75t_SL
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set clock_gate_group_size 1400
+set clock_branch_fanout 16
 
 # Routing
 set route_adjustment 0.25
