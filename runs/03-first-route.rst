@@ -61,3 +61,10 @@ Sign-off's own timing read clock latency 375 ps, skew 107 ps and port skew
 slew at six pins (350 ps against 320 ps at SS). Every failing item stands in
 ``signoff/pending`` with its figure. The function group, equiv, rtl and drc
 have not run on this layout.
+
+Correction. The clock report of this run extracted parasitics but never read
+them into the timer, so it timed the clock nets without their wires. Read
+again with the parasitics (run 04), the same layout gives clk insertion of
+345.8, 405.5 and 460.5 ps (min, mean, max) at SS, link_clk 153.3 ps, and a
+port register skew of 79.6 ps. The 363.6 ps and 85 ps in the table above
+are therefore wrong.

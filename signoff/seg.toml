@@ -51,6 +51,8 @@ reason = "Gray counts of committed packets and of read beats, each stepping by o
 # Supply, fed from the parent's bump array: each rail on a 50 um pitch, the rails staggered by 25 um in x and y,
 # the array centred on the core. Each 16 um pad feeds every M9 strap of its rail wholly under it, over the pad's length.
 [power]
+# Activity from the workload case, which sends a 64-sample burst every 68 core cycles
+workload = "+case=workload"
 sources.VDD = [
   ["M9", 24.16, 32.49], ["M9", 24.16, 34.49], ["M9", 24.16, 36.49], ["M9", 24.16, 38.49], ["M9", 24.16, 40.49], ["M9", 24.16, 42.49], ["M9", 24.16, 44.49], ["M9", 24.16, 46.49],
   ["M9", 18.16, 32.49], ["M9", 18.16, 34.49], ["M9", 18.16, 36.49], ["M9", 18.16, 38.49], ["M9", 18.16, 40.49], ["M9", 18.16, 42.49], ["M9", 18.16, 44.49], ["M9", 18.16, 46.49],
