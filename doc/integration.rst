@@ -128,3 +128,45 @@ testbench's workload run. A configuration packet costs about 100 cycles,
 because it waits for the pipeline to drain. The event link can fall behind
 for any time without loss, because the block stops taking bursts when its
 output FIFO has no room for another burst's records.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration takes from the final
+layout into ``build/seg/views``. The GDS is ``build/seg/final.gds`` from
+``make final``.
+
+=====================================  ===============================================
+file                                   contents
+=====================================  ===============================================
+``seg_top.lef``                        abstract with the signal pins on M4 and M5, VDD
+                                       and VSS on their M9 straps, and M1 to M9 blocked
+                                       over the block
+``seg_top.v``                          netlist of the final layout without fill, decap
+                                       and tap cells
+``seg_top.spef``                       parasitics extracted with the kit's rules
+``seg_top_slow.lib``,                  timing model in functional mode at SS and at FF
+``seg_top_fast.lib``
+``seg_top_func.sdc``,                  constraints of both modes as the block is timed,
+``seg_top_shift.sdc``                  written flat in ps and fF
+=====================================  ===============================================
+
+Each timing model is written in a session with only its own corner's
+libraries loaded, on the extracted parasitics and from the functional
+constraints without their input drivers, so the parent's drivers apply. The
+models carry no clock uncertainty, and the parent must give ``clk`` 33 ps for
+setup and 8 ps for hold. SRAM paths rest on the macros' typical views and are
+estimates. In the constraint files each port delay refers to the register
+nearest the mean clock arrival at SS. The parent takes the block as a macro
+with its GDS, so its LVS needs no netlist with the physical cells.
+
+The target compares each model with flat timing of the layout for
+``ev_ready`` and ``ev_valid``, with zero port delays on the ``clk`` edge and a
+5 fF load, and writes the table to ``reports/views_check.txt``. On the run 03
+layout the models read optimistic. At SS the input arcs gained 30 ps for setup
+and 25 ps for hold, and the output arcs 12 ps for setup and 63 ps for hold. At
+FF the gains were 18, 15, 9 and 36 ps. The setup arcs take the capture clock at
+its late arrival, so they lose the 5% derate, and the output arcs keep only
+late values, which are then used for hold too. The parent must therefore close
+timing at the block's ports flat, on the netlist and SPEF, and use the models
+for planning only.
