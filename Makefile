@@ -127,8 +127,12 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/global_route.odb FORCE
 	$(call backend_stage,route,$(CONSTRAINTS))
 
+# The swaps are found on extracted parasitics and applied in a second session to the database as routed
 $(BUILD)/route_repair.odb: $(BUILD)/route.odb FORCE
-	$(call backend_stage,route_repair,$(CONSTRAINTS))
+	$(call stage,route_repair,$< flow/route_repair.tcl flow/route_repair_apply.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(CONSTRAINTS),\
+	  export SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD) SEG_SWAPS=$(BUILD)/route_repair_swaps.tcl; \
+	  openroad -threads $(BACKEND_CORES) -no_init -exit flow/route_repair.tcl \
+	  && openroad -threads $(BACKEND_CORES) -no_init -exit flow/route_repair_apply.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/route_repair.odb FORCE
 	$(call backend_stage,finish,$(CONSTRAINTS))

@@ -32,6 +32,7 @@ proc summary {file} {
 
 extract
 summary $reports/route_repair_before.txt
+set swaps {}
 
 # Every threshold voltage of a cell has the same footprint and pins, so a swap needs no new routing. Hold misses
 # get slower cells on their paths, and slew misses faster drivers, while the routed wires stay as they are.
@@ -56,6 +57,7 @@ proc vt_swap {inst direction} {
     return 0
   }
   replace_cell [$inst getName] $other
+  lappend ::swaps [list replace_cell [$inst getName] $other]
   return 1
 }
 
@@ -124,4 +126,8 @@ foreach corner {slow fast} {
 }
 summary $reports/route_repair_summary.txt
 
-write_db $::env(SEG_OUTPUT)
+# Extraction drops the router's patches from the database in memory, so the swaps are written out and
+# applied to the routed database, read afresh, in a session of their own.
+set handle [open $::env(SEG_SWAPS) w]
+puts $handle [join $swaps "\n"]
+close $handle
