@@ -196,12 +196,13 @@ vt-mix: $(BUILD)/final.odb
 	openroad -no_init -exit -python flow/vt_mix.py $< 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/reports/vt_mix.txt; \
 	grep -qx 'VT MIX PASS' $(BUILD)/reports/vt_mix.txt
 
-# Insertion delay, port register skew and clock slew at each corner and mode
+# Insertion delay, port register skew and clock slew at each corner and mode. Every session runs,
+# and the report's last line decides.
 clock-report: $(BUILD)/final.odb
 	@status=0; for corner in slow fast; do for mode in func shift; do \
 	  SEG_INPUT=$< SEG_CORNER=$$corner SEG_MODE=$$mode SEG_SDC=constraints/seg_$$mode.sdc \
 	    openroad -threads $(BACKEND_CORES) -no_init -exit flow/clock_report.tcl 2>&1 \
-	    | grep -v '^\[INFO' | tee $(BUILD)/reports/clock_$${corner}_$$mode.txt; \
+	    | grep -v '^\[INFO' | tee $(BUILD)/reports/clock_$${corner}_$$mode.txt || true; \
 	  grep -qx 'CLOCK REPORT PASS' $(BUILD)/reports/clock_$${corner}_$$mode.txt || status=1; \
 	done; done; exit $$status
 

@@ -97,7 +97,8 @@ are named by their plusargs (Budgerigar-SEG verification, Testbench runs).
      - medium
      - 330 ps planned (90, 140 and 100 ps), trunk and spines on M5 to M7, SRAM
        pins counted in the leaf load.
-     - The insertion delay script at SS after the clock tree (not run yet).
+     - The clock report at SS on the routed layout. Run 05 read 399.6 ps on
+       clk and 148.7 ps on link_clk, so the cap is still missed (open item).
    * - 11
      - A flat signal gave V = 0, so the saturating quotient gave a full-scale
        t-statistic and a false boundary in the middle of a constant level.

@@ -149,8 +149,13 @@ they were identical.
 
 Gate-level runs of all 12 runs passed on the synthesised netlist of commit
 2d78ecd (``signoff run --only gatesim``, outside CI), from three random starts
-and from all ones, and the size check passed with 66,019 cells. They have not
-been repeated with the buffer check. The final netlist has not been simulated.
+and from all ones, and the size check passed with 66,019 cells. In run 05 the
+whole sign-off repeated them with the buffer check, on the synthesised netlist
+and on the final netlist of the routed layout (24 of 24 items), and the
+equivalence check proved the final netlist equal to the synthesised one with
+``scan_en`` low (every output, register next state, clock, reset and macro
+input, the cloned clock gates included). Mutants caught 27 of 30 there too,
+with the same three survivors.
 
 Continuous integration
 ----------------------

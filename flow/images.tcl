@@ -19,13 +19,16 @@ gui::set_display_controls "Misc/Detailed view" visible true
 # Whole layout, power grid included
 save_image -area $area -resolution $resolution ${prefix}_all.png
 
-# Cells and macros without the grid
+# Signal wires without the grid
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -resolution $resolution ${prefix}_signals.png
+
+# Cells and macros alone
 gui::set_display_controls "Shape Types/Routing/*" visible false
 save_image -area $area -resolution $resolution ${prefix}_cells.png
 
-foreach picture [list ${prefix}_all.png ${prefix}_cells.png] {
+foreach picture [list ${prefix}_all.png ${prefix}_signals.png ${prefix}_cells.png] {
   if {![file exists $picture]} {
     error "No picture in $picture"
   }

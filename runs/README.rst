@@ -12,9 +12,20 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 02   early    placed     6            -2,122  -10.0  +12.7  --        --         --
 02   2d78ecd  placed     5            +64.2   0      +12.6  0, trial  --         9,271 um2
 03   2d78ecd  routed     5            +34.3   0      -9.6   0         1,985 (*)  --
+04   c49f137  routed     5            +30.0   0      -4.6   0         0          --
+05   c827095  sign-off   5            +29.2   0      -0.8   0         0, 48 (+)  11,225 um2
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
 was set and is kept for its diagnosis (Run 02 record). (*) The router's own
-count after two passes; the kit's DRC deck has not run on that layout. Run 03
-used the RTL of 2d78ecd with the back-end scripts committed after it.
+count after two passes; the kit's DRC deck ran on that layout later (Run 04 record). Run 03
+used the RTL of 2d78ecd with the back-end scripts committed after it. Run 04's
+figures come from the repair stage's own extraction before its repair, and it
+was not signed off. (+) Router violations, then the kit's deck markers on 240
+of 1,200 windows. Run 05 ran from a clean checkout of 320f026, and from its
+repair stage on at c827095; its hold figure is sign-off's functional one at FF
+(shift mode reached -16.6 ps) and its area is sign-off's cell area with the
+tree, repair and scan. ``signoff.csv`` holds run 05's figures, written by
+``signoff run --record``.
+
+RTL freeze: the RTL is frozen at commit 2435806. Runs 04 and 05 use it.
