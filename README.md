@@ -9,30 +9,39 @@ builder and a rescale loop at one sample per 1.111 ns cycle, and sends one
 ASAP7, with about 66,000 cells and 17 SRAM macros. There is no hierarchy, so
 the sign-off's own timing is the flat timing.
 
-<img src="runs/images/02-place-cells.png" width="160" alt="placed layout">
+<img src="runs/images/05-readme.png" width="160" alt="routed layout, signal wires">
 
-**Status: not signed off.** The design is placed, scan-stitched, clocked,
-routed and streamed to GDS once (run 03), but the routing is not clean and
-sign-off fails on hold, clock slew and insertion delay, IR drop, routing and
-LVS. Every open item stands in `signoff/pending` with its figure. The ECO
-revision has not been started.
+**Status: not signed off.** `make signoff` has run from a clean checkout to
+GDS and through every check (run 05), and sign-off's verdict was SIGNOFF OPEN:
+23 checks passed and every failing item is on the open list. Open are a hold
+miss of under 1 ps in functional mode and up to 17 ps on the reset pins in
+shift mode, slew on seven pins, clock-pin slew on three, one DRC rule, the scan
+ports' functional budget and the clock insertion delay. Every open item stands
+in `signoff/pending` with its figure. The ECO revision has not been started.
+
+**RTL freeze.** The RTL is frozen at commit 2435806: `rtl/` and `design.json`
+have not changed since, and runs 04 and 05 use it. From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its commit
+message, and CI runs coverage.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +34.3 ps routed (+64.2 placed) | run 03 |
-| hold at FF | >= 0 | -9.6 ps routed, 17 SRAM pins | run 03 |
-| throughput | <= 68 cycles a burst | 68 | bench, commit 2d78ecd |
-| cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,036 | run 02 |
-| macros | 17 | 17 | run 02 |
-| starting utilisation | 52% | 52.0% (53.3% placed) | run 02 |
-| outline | about twice as tall as wide | 237.2 x 474.7 um core | run 02 |
-| SLVT share | <= 35% of cells | 5.8% routed | run 03 |
-| clock insertion delay | <= 350 ps, both clocks | clk 363.6 ps, link_clk 85 ps at SS | run 03 |
-| static IR drop | <= 2% per rail | VDD 5.09%, VSS 8.97% | run 03 |
-| scan shift mode | all paths met | setup -3.58 ns on rst_n (SDC since fixed, not re-timed) | run 03 |
-| routing and LVS | clean | 1,985 router violations, 69 shorts | run 03 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +29.2 ps (TT +300.3, FF +444.0) | run 05 |
+| hold at FF | >= 0 | -0.8 ps on one scan input path (SS +7.3, TT +5.9) | run 05 |
+| scan shift at 100 MHz | setup and hold >= 0 | setup +978.9 ps, hold -16.6 ps at FF on the reset pins | run 05 |
+| throughput | <= 68 cycles a burst | 68 | bench, run 05 |
+| cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,019 synthesised, 74,781 placed (sign-off's count, with the tree, repair and scan) | run 05 |
+| macros | 17 | 17 | run 05 |
+| starting utilisation | 52% | 52.0% (54.1% with the tree and repair) | run 05 |
+| outline | about twice as tall as wide | 237.2 x 474.7 um core | run 05 |
+| SLVT share | <= 35% of cells | 7.1% (LVT 24.6%, RVT 68.2%) | run 05 |
+| clock insertion delay | <= 350 ps, both clocks | clk 399.6 ps (mean 332.1), link_clk 148.7 ps at SS | run 05 |
+| static IR drop | <= 2% per rail | VDD 1.58%, VSS 0.86% | run 05 |
+| routing | clean | 0 router violations | run 05 |
+| LVS (trace of the GDS) | clean | passed | run 05 |
+| DRC (kit deck) | no class beyond a stock block's | one rule broken: M6 maximum width, 48 markers on 240 of 1,200 windows | run 05 |
 | ECO event link budgets | 555 ps | not started | |
 
 Figures of runs are recorded in `runs/`, each with the commit it ran on.
@@ -45,11 +54,11 @@ Figures of runs are recorded in `runs/`, each with the commit it ran on.
 | `rtl/` | SystemVerilog, one module per file, macros and special cells behind `seg_ram_*`, `seg_clock_gate`, `seg_sync` |
 | `model/` | reference model, case generator and its unit tests |
 | `tests/cases/` | the model's generated cases (do not edit; run `python3 model/gen_cases.py`) |
-| `tb/` | testbench, four-state check, own model of `fakeregfile_64x64` |
+| `tb/` | testbench, four-state check, scan shift simulation, own model of `fakeregfile_64x64` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table and records |
+| `flow/` | ORFS synthesis settings, the project's Tcl stages and its own checks of the layout |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `runs/` | run table, records and `signoff.csv` |
 
 ## Tools
 
@@ -63,11 +72,19 @@ Only the ASAP7 kit is used.
     make ci
 
 This is what `.ci/run` calls after installing its packages. It runs the model's
-unit tests, `signoff run signoff/seg.toml --only lock,design,bench,mutants`,
+unit tests, `signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants`,
 the four-state check, the flow through global placement with the floorplan
 and scan check, and `signoff run --early` on the placed database. It takes
-about 20 minutes. `make place` runs the flow to detailed placement, `make final` on to the
-GDS, and `make signoff` through every check and the project's own scripts
-(scan shift simulation, clock report, four-state check). Each stage
-saves `build/seg/STAGE.odb` and reruns only when the content of its inputs
-changes.
+about 20 minutes.
+
+`make place` runs the flow to detailed placement and `make final` on to the
+GDS. `make signoff` rebuilds everything that changed, runs every check of
+`signoff run`, then the project's own checks of the targets that the command
+does not measure (`make own-checks`): the clock report (insertion delay, port
+register skew and clock-tree slew at each corner and mode), the scan shift
+simulation through every chain of the final netlist, the four-state check, the
+floorplan and scan check on the final database, and the SLVT share. From a
+clean checkout it took about 76 minutes to the GDS on this machine, and sign-off
+about 45 more. `make views` writes the hand-off views (LEF, netlist, SPEF,
+Liberty at SS and FF, SDC of both modes) next to the GDS. Each stage saves
+`build/seg/STAGE.odb` and reruns only when the content of its inputs changes.
