@@ -84,7 +84,8 @@ does not measure (`make own-checks`): the clock report (insertion delay, port
 register skew and clock-tree slew at each corner and mode), the scan shift
 simulation through every chain of the final netlist, the four-state check, the
 floorplan and scan check on the final database, and the SLVT share. From a
-clean checkout it took about 76 minutes to the GDS on this machine, and sign-off
-about 45 more. `make views` writes the hand-off views (LEF, netlist, SPEF,
-Liberty at SS and FF, SDC of both modes) next to the GDS. Each stage saves
+clean checkout it took about 76 minutes to the GDS on this machine (run 05),
+sign-off about 20 more on twelve cores, and the project's own checks about 10.
+`make views` writes the hand-off views (LEF, netlist, SPEF, Liberty at SS and
+FF, SDC of both modes) next to the GDS. Each stage saves
 `build/seg/STAGE.odb` and reruns only when the content of its inputs changes.
