@@ -81,3 +81,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_burst_cycles"
 max = 68
+
+# Outline, fixed at RTL freeze: the core that 52% starting utilisation gives (about 237 x 475 um) and its margin
+[[goal]]
+figure = "die_area_um2"
+max = 116000
