@@ -12,7 +12,6 @@ set_clock_uncertainty -hold 8 [get_clocks link_clk]
 # Every scan flop takes its scan input in this mode.
 set_case_analysis 1 [get_ports scan_en]
 
-set seg_mode shift
 source constraints/seg_common.sdc
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

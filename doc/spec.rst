@@ -370,6 +370,19 @@ only QN, so chains invert. No chain ends on a synchroniser's first stage.
 Clock gates are the kit's ICG behind ``seg_clock_gate``, with the test enable
 on ``scan_en``.
 
+The tester pulses ``rst_n`` and ``link_rst_n`` only in a pattern's set-up,
+for at least the minimum reset length, and holds them high through shift and
+capture. Their edges have no phase relation to either clock in either mode,
+so both modes constrain them as asynchronous inputs: a bound of one core
+period to the synchronisers' first stages and no hold check there. In shift
+mode those first stages take their scan input anyway.
+
+In functional mode ``scan_en`` is held low, so ``scan_in`` reaches no
+register's data, and the parent samples ``scan_out`` only in test. The
+functional constraints cut both, and only shift mode times them, with 4.0 ns
+on each side. A connectivity check of the final layout shows that every scan
+flop's and clock gate's test enable is driven from ``scan_en`` alone.
+
 Size
 ----
 
