@@ -140,37 +140,53 @@ $(BUILD)/final.odb: $(BUILD)/route_repair.odb FORCE
 $(BUILD)/final.gds: $(BUILD)/final.odb FORCE
 	$(call stage,stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/final.def $@)
 
-# Hand-off views of the final layout for chip integration. An existing final.odb is taken as it is, so
-# that the views never start the flow again, and a fresh checkout builds it first.
-VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/seg_top,.lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
-VIEW_ENV := SEG_INPUT=$(BUILD)/final.odb SEG_VIEWS=$(VIEWS) SEG_REPORTS=$(BUILD)/reports
+# Hand-off views of each revision's final layout for chip integration, in $(BUILD)/views/REVISION. A
+# revision's rule names its database. An existing database is taken as it is, so that the views never
+# start the flow again, and a fresh checkout builds it first.
+VIEW_CORNERS := slow fast
+VIEW_NAMES := .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner)_max.lib _$(corner)_min.lib) _func.sdc _shift.sdc
+VIEW_FOLDER = $(BUILD)/views/$(VIEW_REVISION)
+VIEW_REPORTS = $(BUILD)/reports/views_$(VIEW_REVISION)
+VIEW_ENV = SEG_INPUT=$(VIEW_INPUT) SEG_REVISION=$(VIEW_REVISION) SEG_VIEWS=$(VIEW_FOLDER) SEG_REPORTS=$(VIEW_REPORTS)
 
 # $(call view_step,LOG,COMMAND)
 define view_step
-	echo "views: $(1), log in $(BUILD)/logs/views_$(1).log"; \
-	  ( $(2) ) > $(BUILD)/logs/views_$(1).log 2>&1 || { tail -40 $(BUILD)/logs/views_$(1).log; exit 1; }
+	echo "views $(VIEW_REVISION): $(1), log in $(BUILD)/logs/views_$(VIEW_REVISION)_$(1).log"; \
+	  ( $(2) ) > $(BUILD)/logs/views_$(VIEW_REVISION)_$(1).log 2>&1 || { tail -40 $(BUILD)/logs/views_$(VIEW_REVISION)_$(1).log; exit 1; }
 endef
 
-.PHONY: views
-views: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
-	@rm -rf $(VIEWS) $(BUILD)/reports/views_*
-	@mkdir -p $(VIEWS) $(BUILD)/logs $(BUILD)/reports
+# Layout views, timing models and constraints, then the models against flat timing at each corner. Both
+# checks run, and each must end in a pass.
+define views_recipe
+	@rm -rf $(VIEW_FOLDER) $(VIEW_REPORTS)
+	@mkdir -p $(VIEW_FOLDER) $(VIEW_REPORTS) $(BUILD)/logs
 	@$(call view_step,layout,$(VIEW_ENV) $(OPENROAD) flow/views.tcl)
-	@for corner in slow fast; do \
+	@for corner in $(VIEW_CORNERS); do \
 	  $(call view_step,$$corner,$(VIEW_ENV) SEG_CORNER=$$corner $(OPENROAD) flow/views_timing.tcl); \
 	done
 	@for mode in func shift; do \
 	  $(call view_step,$$mode,$(VIEW_ENV) SEG_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl); \
 	done
-	@for corner in slow fast; do \
-	  $(call view_step,check_$$corner,$(VIEW_ENV) SEG_CORNER=$$corner sta -no_splash -exit flow/views_check.tcl); \
-	  grep -A6 '^Model against flat timing' $(BUILD)/logs/views_check_$$corner.log; \
-	done | tee $(BUILD)/reports/views_check.txt
-	@for view in $(VIEW_FILES); do \
-	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(BUILD)/logs/views_$(VIEW_REVISION)_check_$$corner.log; \
+	  $(VIEW_ENV) SEG_CORNER=$$corner sta -no_splash -exit flow/views_check.tcl > $$log 2>&1 || true; \
+	  sed -n '/^Model against flat timing/,$$p' $$log; \
+	done | tee $(VIEW_REPORTS)/check.txt
+	@test $$(grep -c '^VIEWS CHECK PASS$$' $(VIEW_REPORTS)/check.txt) -eq $(words $(VIEW_CORNERS)) \
+	  || { echo "views $(VIEW_REVISION): the model check failed, logs in $(BUILD)/logs"; exit 1; }
+	@for view in $(addprefix $(VIEW_FOLDER)/seg_top,$(VIEW_NAMES)); do \
+	  test -s $$view || { echo "views $(VIEW_REVISION): $$view is missing or empty"; exit 1; }; \
 	done
-	@echo "views: $(words $(VIEW_FILES)) written in $(VIEWS)"
+	@echo "views $(VIEW_REVISION): $(words $(VIEW_NAMES)) files written in $(VIEW_FOLDER)"
+endef
+
+.PHONY: views views-base
+views: views-base
+
+views-base: VIEW_REVISION := base
+views-base: VIEW_INPUT := $(BUILD)/final.odb
+views-base: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
+	$(views_recipe)
 
 # Sign-off: every check, then the project's own scripts on the final layout. RECORD=--record writes the
 # run's figures to runs/signoff.csv.
@@ -209,9 +225,19 @@ clock-report: $(BUILD)/final.odb
 scan-shift:
 	tb/scan_shift.sh
 
-# CI: synthesis through global placement, then the floorplan check on that database
+# CI: synthesis through global placement, then the floorplan check on that database, and the supply model
 ci-flow: $(BUILD)/global_place.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED=$<
+	$(MAKE) --no-print-directory supply-model-check
+
+# Sign-off's bump array over the M9 straps, generated into signoff/seg_supply.toml
+.PHONY: supply-model supply-model-check
+supply-model: $(BUILD)/power.odb
+	openroad -no_init -exit -python flow/supply_model.py $< signoff/seg_supply.toml
+
+supply-model-check: $(BUILD)/power.odb
+	openroad -no_init -exit -python flow/supply_model.py $< $(BUILD)/seg_supply.toml
+	diff -u signoff/seg_supply.toml $(BUILD)/seg_supply.toml || { echo "signoff/seg_supply.toml is out of date: make supply-model"; exit 1; }
 
 PLACED ?= $(BUILD)/place.odb
 check-floorplan:
