@@ -39,15 +39,16 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$link 0 [get_ports link_rst_n]
 
 # Scan ports
-# The scan enable is held low in this mode, so no path from a scan input reaches a register's data, and the parent samples the scan outputs only in test. Their paths are cut here, and shift mode times them.
 set_input_delay {*}$link 0 [get_ports {scan_in[0]}]
 set_input_delay {*}$core 0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$link 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$core 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 if {[info exists ::seg_scan_free]} {
   set_input_delay {*}$core 0 [get_ports scan_en]
   # The enable changes only between shift and capture, so its wires get the shift mode's budget (10 ns less the 4 ns input delay) in place of a cycle of either clock.
   set_max_delay 6000 -from [get_ports scan_en]
+} else {
+  # The scan enable is held low here, so no path from a scan input reaches a register's data, and the parent samples the scan outputs only in test. Their paths are cut, and shift mode times them. The flow keeps them, so that hold repair sees the chains' ends.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
 }

@@ -13,4 +13,41 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Timing-driven placement adds buffers of its own
 global_connect
 
+# Reset synchronisers
+# Both stages of each synchroniser that samples a reset pin go right inside that pin, so that the asynchronous wire
+# stays short. The core reset's copy for the link domain goes beside rst_n too, and the link clock reaches it there.
+# Buffers that timing-driven placement put on the wire follow them. Detailed placement legalises them all, and
+# placement repair buffers the synchronisers' outputs.
+set core [$block getCoreArea]
+foreach port {rst_n link_rst_n} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  set moved {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend moved $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(.*\.)first_stage} [$inst getName] -> prefix]} {
+        foreach stage [$block getInsts] {
+          if {[string first $prefix [$stage getName]] == 0} {
+            lappend moved $stage
+          }
+        }
+      }
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation $x $y
+    puts [format "%s placed at %s, %.1f %.1f" [$inst getName] $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
 write_db $::env(SEG_OUTPUT)

@@ -37,12 +37,13 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # Burst buffer: each register file draws more than a context SRAM on a fourteenth of its area, so it gets
-# M5 straps four times as dense and full via stacks.
+# M5 straps four times as dense. Its stacks keep to four cuts as well, since full-height ones land 1.6 um of M6,
+# beyond the deck's maximum M6 width.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -orient {R0 MY} -grid_over_boundary \
   -cells {fakeregfile_64x64} -halo [lrepeat 4 [expr {$macro_halo / 2}]]
 add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid regfile -layers {M4 M5}
-add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
 
