@@ -201,9 +201,20 @@ signoff: $(BUILD)/final.gds
 # The project's own checks of the targets that sign-off does not measure
 .PHONY: own-checks final-floorplan vt-mix
 own-checks:
-	@status=0; for check in clock-report scan-shift xcheck final-floorplan vt-mix; do \
+	@status=0; for check in clock-report scan-shift xcheck final-floorplan scan-enable vt-mix; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
+
+# The functional constraints cut scan_in and scan_out on the claim that scan_en alone drives every test enable.
+# scan-enable-test shows the check failing on databases with one connection broken.
+.PHONY: scan-enable scan-enable-test
+scan-enable: $(BUILD)/final.odb scan-enable-test
+	openroad -python -no_init -exit flow/check_scan_enable.py $< 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/reports/scan_enable.txt; \
+	grep -qx 'SCAN ENABLE PASS' $(BUILD)/reports/scan_enable.txt
+
+scan-enable-test: $(BUILD)/final.odb
+	openroad -python -no_init -exit tests/scan_enable_bad.py $< $(BUILD)/tests/scan_enable 2>&1 | grep -v '^\[INFO' \
+	  | tee $(BUILD)/reports/scan_enable_test.txt; grep -qx 'SCAN ENABLE TEST PASS' $(BUILD)/reports/scan_enable_test.txt
 
 final-floorplan: $(BUILD)/final.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED=$<

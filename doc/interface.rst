@@ -172,8 +172,43 @@ the event FIFO full with ``ev_ready`` low     no burst starts until it has room 
                                               that the burst can give; no record is dropped or
                                               repeated, and ``in_ready`` falls once the burst
                                               buffer is full
-burst buffer full                             ``in_ready`` stays low until a packet has been read
+burst buffer full                             ``in_ready`` stays low until the core reads a beat,
+                                              then rises as given in Burst buffer space
 ============================================  ==================================================
+
+Burst buffer space
+------------------
+
+The burst buffer holds 128 beats. The core gives a beat's place back when it
+reads the beat, so space returns during a packet and not only at its end. A
+data burst's header is read ahead, and its place is given back together with
+the first sample beat's in the core cycle in which the burst starts. The other
+15 sample beats follow at intervals of four core cycles, so the last place is
+given back 60 core cycles after the first. A configuration packet's place is
+given back once the packet has been carried out, and a reserved header's once
+the beats ahead of it have gone.
+
+While the buffer is full, ``in_ready`` is high no later than after the sixth
+rising edge of ``link_clk`` that follows the end of the core cycle in which a
+place is given back. For example, ``in_ready`` is high within 24 ns of the end
+of the core cycle that reads a burst's last beat, although the beats before it
+will normally have raised it earlier. The six edges are made up as follows.
+
+=================================================  ==========
+step                                               link edges
+=================================================  ==========
+read pointer registered and Gray coded (2.2 ns)    up to 1
+two-register synchroniser                          2
+read pointer decoded, then the space check         2
+first synchroniser stage resolving late            1
+=================================================  ==========
+
+No port shows when the core reads a beat, except where a burst waits only for
+output credits (Budgerigar-SEG specification, section Output credits). Such a
+burst starts in the third core cycle after the ``ev_`` port takes the record
+that brings the credits to 33. With that record taken at a rising edge of
+``clk``, the cycle that gives back the burst's first two places ends at the
+third rising edge after it, and the six ``link_clk`` edges count from there.
 
 Resets
 ------

@@ -26,6 +26,12 @@ module seg_tb;
   localparam int BURST_CREDITS = 33;
   localparam int BURST_BEATS = 16;
 
+  // A burst held only by the output credits reads its first beats in the
+  // third core cycle after the record that completes its credits is taken.
+  // in_ready must then rise by the sixth link edge after that cycle ends.
+  localparam int START_AFTER_CREDIT_CYCLES = 3;
+  localparam int IN_READY_RISE_EDGES = 6;
+
   // Run options
   string case_name;
   string ready_mode;
@@ -119,6 +125,9 @@ module seg_tb;
   int hold_count;
   int blocked_cycles;
   bit throughput_valid;
+  int credit_record;
+  int credit_segment;
+  int rise_checks;
 
   // Packets committed since the core reset, as the framing rules give them
   byte held_kind[$];
@@ -141,6 +150,8 @@ module seg_tb;
   task automatic finish_run();
     if (finished)
       return;
+    if (hold_count > 0 && rise_checks == 0)
+      fault("in_ready timing was judged at none of the stalls");
     finished = 1'b1;
     if (throughput_valid && faults == 0)
       report_throughput();
@@ -535,6 +546,36 @@ module seg_tb;
     else
       $display("burst buffer full with %0d beats behind %0d packets carried out, %0d credits left", held, packet,
                credits);
+    if (packet < held_kind.size() && held_kind[packet] == "B") begin
+      credit_record = received_in_segment + BURST_CREDITS - credits;
+      credit_segment = segment;
+    end else begin
+      $display("no in_ready timing at this stall, because a configuration packet waits");
+    end
+  endtask
+
+  // in_ready after a stall
+  task automatic watch_in_ready_rise();
+    real taken_ns;
+    int watched_segment;
+    taken_ns = $realtime;
+    watched_segment = segment;
+    #(START_AFTER_CREDIT_CYCLES * period_ns);
+    for (int edges = 1; edges <= IN_READY_RISE_EDGES; edges++) begin
+      @(posedge link_clk);
+      @(negedge link_clk);
+      if (segment != watched_segment || link_fall_ns > taken_ns || !link_rst_n || !rst_n) begin
+        $display("in_ready timing after the record at %0.3f ns not judged, because a reset came first", taken_ns);
+        return;
+      end
+      if (in_ready) begin
+        rise_checks++;
+        $display("in_ready high %0d link edges after the start of the burst that waited for credits", edges);
+        return;
+      end
+    end
+    fault($sformatf("in_ready still low %0d link edges after the start of the burst that the record at %0.3f ns let go",
+                    IN_READY_RISE_EDGES, taken_ns));
   endtask
 
   // Driver
@@ -696,8 +737,15 @@ module seg_tb;
         fault($sformatf("ev_valid fell before record %032h was taken", stalled_data));
       else if (stall_pending && ev_data !== stalled_data)
         fault($sformatf("ev_data changed from %032h to %032h before it was taken", stalled_data, ev_data));
-      if (ev_valid && ev_ready)
+      if (ev_valid && ev_ready) begin
         take_record(ev_data);
+        if (segment == credit_segment && received_in_segment == credit_record) begin
+          credit_record = -1;
+          fork
+            watch_in_ready_rise();
+          join_none
+        end
+      end
       stall_pending = ev_valid && !ev_ready;
       stalled_data = ev_data;
       if (ready_mode == "hold")
@@ -797,6 +845,9 @@ module seg_tb;
     hold_until_cycle = 0;
     hold_count = 0;
     blocked_cycles = 0;
+    credit_record = -1;
+    credit_segment = -1;
+    rise_checks = 0;
     partial_beats = 0;
     stimulus_beats = 0;
     stimulus_resets = 0;
