@@ -133,9 +133,10 @@ output FIFO has no room for another burst's records.
 Hand-off views
 --------------
 
-``make views`` writes the views that chip integration takes from the final
-layout into ``build/seg/views``. The GDS is ``build/seg/final.gds`` from
-``make final``.
+``make views`` writes the views that chip integration takes from each
+revision's final layout into ``build/seg/views/REVISION``. The base revision
+is built from ``build/seg/final.odb``, and the ECO revision gets a rule of its
+own on its database. The GDS is ``build/seg/final.gds`` from ``make final``.
 
 =====================================  ===============================================
 file                                   contents
@@ -145,29 +146,109 @@ file                                   contents
                                        over the block
 ``seg_top.v``                          netlist of the final layout without fill, decap
                                        and tap cells
-``seg_top.spef``                       parasitics extracted with the kit's rules
-``seg_top_slow.lib``,                  timing model in functional mode at SS and at FF
-``seg_top_fast.lib``
+``seg_top_slow.spef``,                 parasitics extracted with the kit's rules, one
+``seg_top_fast.spef``                  file for each corner
+``seg_top_slow_max.lib``,              timing model in functional mode at SS, for max
+``seg_top_slow_min.lib``               and for min analysis
+``seg_top_fast_max.lib``,              the same at FF
+``seg_top_fast_min.lib``
 ``seg_top_func.sdc``,                  constraints of both modes as the block is timed,
 ``seg_top_shift.sdc``                  written flat in ps and fF
 =====================================  ===============================================
 
-Each timing model is written in a session with only its own corner's
-libraries loaded, on the extracted parasitics and from the functional
-constraints without their input drivers, so the parent's drivers apply. The
-models carry no clock uncertainty, and the parent must give ``clk`` 33 ps for
-setup and 8 ps for hold. SRAM paths rest on the macros' typical views and are
-estimates. In the constraint files each port delay refers to the register
-nearest the mean clock arrival at SS. The parent takes the block as a macro
-with its GDS, so its LVS needs no netlist with the physical cells.
+The kit has one set of extraction rules, so both SPEF files hold the same
+values. They are written per corner so that the parent reads each with
+``read_spef -corner`` as it would for any other block. The LEF and the four
+Liberty files of each revision are also committed in ``views/REVISION``.
+Their first line names the generator, and sign-off compares them with the
+ones that ``make views`` has just built. Netlists, SPEF and GDS are never
+committed.
 
-The target compares each model with flat timing of the layout for
-``ev_ready`` and ``ev_valid``, with zero port delays on the ``clk`` edge and a
-5 fF load, and writes the table to ``reports/views_check.txt``. On the run 03
-layout the models read optimistic. At SS the input arcs gained 30 ps for setup
-and 25 ps for hold, and the output arcs 12 ps for setup and 63 ps for hold. At
-FF the gains were 18, 15, 9 and 36 ps. The setup arcs take the capture clock at
-its late arrival, so they lose the 5% derate, and the output arcs keep only
-late values, which are then used for hold too. The parent must therefore close
-timing at the block's ports flat, on the netlist and SPEF, and use the models
-for planning only.
+Each timing model is written in a session with only its own corner's
+libraries loaded, on the extracted parasitics, from the functional
+constraints without their input drivers and output loads. OpenSTA's
+``write_timing_model`` adds a driver's delay into every arc from that input
+and a port's load on top of every load in the output tables, so both are left
+to the parent. It also writes nominal arcs without the 5% OCV derates, and
+only one clock-to-output delay, the late one, which a parent would then use
+for hold as well. We therefore time every arc of the ingress and event ports
+again on the flat layout with the derates in, at the same loads, and write
+the results into two libraries. The max library has the late clock-to-output
+delays and the min library the early ones. Setup and hold arcs serve one
+analysis each, so they are the same in both. An output pin's capacitance is
+written as zero, because its wire inside the block is already in the tables.
+
+The reset pins and the scan ports keep the nominal arcs of
+``write_timing_model``. Both resets are asynchronous at the pins, and the
+models leave scan shift out. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk`` and ``link_clk`` give the nominal
+spread of insertion delay over the block's registers. The port arcs already
+contain the insertion delay. SRAM paths rest on the macros' typical views and
+are estimates.
+
+The models carry no clock uncertainty, so the parent must give ``clk`` 33 ps
+for setup and 8 ps for hold, and ``link_clk`` 120 ps and 8 ps. In the
+constraint files each port delay refers to the register nearest the mean
+clock arrival at SS. The parent takes the block as a macro with its GDS, so
+its LVS needs no netlist with the physical cells.
+
+``make views`` ends with a check of each corner's models in a parent of their
+own against flat timing of the layout. Every clocked port is timed with zero
+port delays on its clock's edge and a 5 fF load, and each arc class must agree
+within 1 ps, or the target fails. The table goes to
+``reports/views_REVISION/check.txt``. On the run 05 layout the differences
+were as follows, in ps and positive where the model is optimistic. For the
+outputs, setup and hold stand for the late and the early clock-to-output
+delay.
+
+=====================  =====  ======  ======  ======
+ports                  clock  check   SS      FF
+=====================  =====  ======  ======  ======
+``ev_ready``           clk    setup    0.0     0.0
+``ev_ready``           clk    hold     0.0     0.0
+``ev_valid``,          clk    setup   +0.1     0.0
+``ev_data``                   hold    -0.1     0.0
+``in_valid``,          link   setup    0.0     0.0
+``in_data``                   hold     0.0     0.0
+``in_ready``           link   setup   +0.1     0.0
+``in_ready``           link   hold    -0.1     0.0
+=====================  =====  ======  ======  ======
+
+The 5 fF load lies between the tables' points of 2.88 and 5.76 fF, so the
+check covers the interpolation too. Run 05's views, written before these
+changes, were checked at ``ev_ready`` and ``ev_valid`` only, and read up to
+59 ps optimistic at SS and 36 ps at FF, worst for hold at ``ev_valid``. A
+nominal model of the same layout, with the loads left out but without the
+derates, reads 66 ps optimistic for hold at ``in_ready`` at SS and fails the
+present check. The models are given for an ideal transition at the input
+pins, and flat timing with the parent's own driver is the reference where
+that matters.
+
+Closing the ports
+-----------------
+
+The parent reads both libraries of a corner, with ``-max`` and ``-min``
+(OpenSTA: ``read_liberty -corner slow -max seg_top_slow_max.lib`` and
+``read_liberty -corner slow -min seg_top_slow_min.lib``). A tool that takes
+only one library per corner must use the max one and close hold at the
+``ev_`` and ``in_ready`` outputs flat. The block's own 5% OCV is already in
+the models, so the parent sets the cell derate of each copy of ``seg_top`` to
+1.0 (``set_timing_derate -early 1.0 -cell_delay`` and ``-late`` alike on the
+instances) and keeps its derates for its own cells and wires.
+
+All arcs count from the block's ``clk`` and ``link_clk`` pins, and they
+contain the block's insertion delay. The block's own constraints count the
+port budgets from the mean clock arrival at its registers instead, which lies
+about 330 ps after the ``clk`` pin at SS. For example, at SS with the run 05
+layout, ``ev_ready`` must be stable from 16 ps before to 174 ps after the
+rising edge at the ``clk`` pin. The hold figure is large because the
+registers see the edge about 300 ps after the pin does, so a parent that
+launches ``ev_ready`` from a register near the pin needs a matching delay. In
+the other direction the latest ``ev_data`` bit changes 538 ps after the edge
+at the ``clk`` pin, and the earliest 413 ps after it (SS, 5 fF).
+
+Flat timing is the reference for the models and the final word at the ports.
+The parent then reads ``seg_top.v`` for each copy with the SPEF of the
+corner (``read_spef -path``), under its own constraints. The block's
+constraint files show how the block itself is timed. The models are the
+quicker route for planning and for every run in between.

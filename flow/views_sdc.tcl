@@ -7,7 +7,7 @@ foreach lib $::env(SEG_SLOW_LIBS) {
 read_db $::env(SEG_INPUT)
 set top [[ord::get_db_block] getName]
 set views $::env(SEG_VIEWS)
-read_spef $views/$top.spef
+read_spef $views/${top}_slow.spef
 
 # Each port delay names the register nearest the mean clock arrival as its reference pin, so the
 # parasitics are read first.
