@@ -89,10 +89,29 @@ beats held. The bench also checks that the packets it counts by the framing
 rules agree with the ``P`` lines, and that check failed on an expected file
 with one ``P`` line removed.
 
+At each stall of the backpressure run the bench also checks how soon
+``in_ready`` rises (Budgerigar-SEG interface, section Burst buffer space). The
+only moment that the ports show is the start of a burst that waits for output
+credits, which follows the record that brings the credits to 33 by three core
+cycles, so the bench takes that record from its credit model and requires
+``in_ready`` high by the sixth ``link_clk`` edge after the third ``clk`` edge.
+In simulation it rose after the fourth edge at three stalls and after the
+fifth at one. A copy of the RTL with two extra link registers on the read
+pointer failed this check, and only this one, in the backpressure run.
+
 ``tb/xcheck.sh`` runs a short four-state simulation in Icarus (sweep, three
 configuration packets, three bursts) and fails on any unknown value of
 ``in_ready``, ``ev_valid``, or ``ev_data`` while valid. It was seen to fail
 with 10,344 unknown samples when run without reset.
+
+``make scan-enable`` runs ``flow/check_scan_enable.py`` on the final layout.
+It requires every scan flop's and clock gate's test enable to be driven from
+``scan_en`` through buffers or inverter pairs alone, every ``scan_in`` to reach
+only SI pins and every ``scan_out`` to come from a flop through buffers. The
+functional constraints cut the scan ports on that claim. On run 05's layout it
+found 14,772 test enables (14,760 scan flops and 12 clock gates).
+``tests/scan_enable_bad.py``, run with it, breaks one connection at a time in
+six ways and requires the check to fail on each.
 
 Sign-off's checks of the bench
 ------------------------------
@@ -183,9 +202,11 @@ Known weaknesses
   the long detector with the thresholds written.
 * The baseline's limits (b < 4095, b > 0) can never bind, because no sample
   lies outside 0 to 4095.
-* The interface gives no bound on how soon ``in_ready`` rises after a packet
-  has been read, so the bench checks the burst buffer's fill at a stall but
-  not the timing of ``in_ready``.
+* The bound on how soon ``in_ready`` rises is checked only in the
+  backpressure run (four stalls), since the other hold run never fills the
+  buffer and a stall behind a configuration packet is skipped with a message.
+  The bound allows one link edge for a late first synchroniser stage, so a
+  slip of one link cycle passes and one of two fails.
 * The buffer check takes a packet whose header the reader has read ahead as
   still held in the buffer. The interface implies this (the buffer is full
   until a packet has been read) but does not say it.
