@@ -13,61 +13,283 @@ foreach port {clk link_clk} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
   insert_buffer -buffer_cell $clock_port_buffer -net [get_nets $port] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name ${port}_port_buffer -net_name ${port}_tree
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  dict set tree_nets $port [[$buffer findITerm Y] getNet]
 }
 
-# Clock gate clones
-# A gate with many registers is cloned, one clone for each group of its registers by location, with the same enable, test
-# enable and clock. The pipeline gate's 10,850 registers otherwise hang on a single tree of seven levels below the gate.
-proc location_groups {sinks count} {
-  if {$count == 1} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set low [expr {$count / 2}]
-  set cut [expr {[llength $sorted] * $low / $count}]
-  return [concat [location_groups [lrange $sorted 0 [expr {$cut - 1}]] $low] \
-    [location_groups [lrange $sorted $cut end] [expr {$count - $low}]]]
-}
-set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {list [[$inst getMaster] getName] $inst}] ICG*]
-foreach entry $gates {
-  set gate [lindex $entry 1]
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm getInst] ne $gate} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  set count [expr {int(round([llength $sinks] / double($clock_gate_group_size)))}]
-  if {$count < 2} {
+# SRAM clock pins come off before the tree, so that the builder puts no macro tree of their own beside the registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set groups [location_groups $sinks $count]
-  for {set index 1} {$index < $count} {incr index} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# Channels and middle band
+# The context SRAMs stand in two tiers. A gap wider than the back gaps between the blocks of a tier, or between the last
+# block and the core edge, is a pin channel, and the channels of both tiers line up into south-north corridors.
+set tiers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getHeight] > [[$block getDieArea] dy] / 4} {
+    dict lappend tiers [[$inst getBBox] yMin] $inst
+  }
+}
+set tier_rows {}
+foreach bottom [lsort -integer [dict keys $tiers]] {
+  set top [[[lindex [dict get $tiers $bottom] 0] getBBox] yMax]
+  set edges {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMax] > $bottom && [$box yMin] < $top} {
+      lappend edges [list [$box xMin] [$box xMax]]
+    }
+  }
+  lappend edges [list [$core xMax] [$core xMax]]
+  set channels {}
+  set east [$core xMin]
+  foreach edge [lsort -integer -index 0 $edges] {
+    if {[lindex $edge 0] - $east > 4 * $back_gap * $dbu} {
+      lappend channels [expr {($east + [lindex $edge 0]) / 2.0 / $dbu}]
+    }
+    set east [expr {max($east, [lindex $edge 1])}]
+  }
+  lappend tier_rows [list [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}] $channels]
+}
+lassign $tier_rows south north
+if {[llength $tier_rows] != 2 || [llength [lindex $south 2]] != [llength [lindex $north 2]]} {
+  error "Expected two SRAM tiers with matching channels, found $tier_rows"
+}
+set band_low [lindex $south 1]
+set band_high [lindex $north 0]
+set band_y [expr {($band_low + $band_high) / 2}]
+set columns [lmap south_x [lindex $south 2] north_x [lindex $north 2] {expr {($south_x + $north_x) / 2}}]
+puts [format "Middle band %.1f to %.1f um, channels at %s um" $band_low $band_high [lmap x $columns {format %.1f $x}]]
+
+# Clock sinks
+# Every register and clock gate on clk, with each gate's registers listed under it
+set port_net [dict get $tree_nets clk]
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
+        lappend sinks [list $load [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
+      }
+    }
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] {}]
+  }
+}
+
+# Trunk
+# The port buffer drives the trunk root half-way between the outer channels, and the root drives one head buffer for each
+# channel in the band. A head drives the two spines of its channel and a band buffer for the taps in the band, so that the
+# spines see a light load and the band taps, one stage later, come out near the spine taps.
+proc clock_buffer {name master x y feed} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set trunk_x [expr {([tcl::mathfunc::min {*}$columns] + [tcl::mathfunc::max {*}$columns]) / 2}]
+set trunk_net [clock_buffer clock_trunk $clock_trunk_buffer $trunk_x $band_y $port_net]
+set heads {}
+set band_feeds {}
+foreach column $columns {
+  set head [clock_buffer clock_head[llength $heads] $clock_trunk_buffer $column $band_y $trunk_net]
+  lappend band_feeds [clock_buffer clock_band[llength $heads] $clock_trunk_buffer $column $band_y $head]
+  lappend heads $head
+}
+
+# Tap points
+# The band gets two rows of taps, under each channel and half-way to the next, fed from the band buffer of the channel on
+# their west. Each channel gets a tap every tap pitch along its spine, from the band to the core edge, on both tiers. Every
+# register then lies within about one tap pitch of its tap, which bounds the wires that the builder draws below it.
+set taps {}
+set band_rows [list [expr {$band_low + ($band_high - $band_low) / 4}] [expr {$band_high - ($band_high - $band_low) / 4}]]
+set band_columns {}
+foreach column $columns next [lrange $columns 1 end] {
+  lappend band_columns [list $column [lsearch $columns $column]]
+  if {$next ne ""} {
+    lappend band_columns [list [expr {($column + $next) / 2}] [lsearch $columns $column]]
+  }
+}
+foreach row $band_rows {
+  foreach entry $band_columns {
+    lassign $entry x channel
+    lappend taps [list $x $row $channel band 0]
+  }
+}
+set core_low [expr {[$core yMin] / double($dbu)}]
+set core_high [expr {[$core yMax] / double($dbu)}]
+set spine_taps {}
+for {set channel 0} {$channel < [llength $columns]} {incr channel} {
+  set step 0
+  for {set y [expr {$band_high + $clock_tap_pitch / 2}]} {$y < $core_high} {set y [expr {$y + $clock_tap_pitch}]} {
+    dict set spine_taps [list $channel north $step] [list [lindex $north 2 $channel] $y $channel north $step]
+    incr step
+  }
+  set step 0
+  for {set y [expr {$band_low - $clock_tap_pitch / 2}]} {$y > $core_low} {set y [expr {$y - $clock_tap_pitch}]} {
+    dict set spine_taps [list $channel south $step] [list [lindex $south 2 $channel] $y $channel south $step]
+    incr step
+  }
+}
+
+# Beyond the tiers the registers spread across the margins (the egress fills the north-east corner), so a margin tap also
+# stands half-way to the next channel, on the same spine.
+set margin_taps {}
+dict for {key tap} $spine_taps {
+  lassign $tap x y channel side
+  set tier [expr {$side eq "north" ? $north : $south}]
+  if {$channel + 1 < [llength $columns] && ($y > [lindex $north 1] || $y < [lindex $south 0])} {
+    lappend margin_taps [list [expr {($x + [lindex $tier 2 [expr {$channel + 1}]]) / 2}] $y {*}[lrange $tap 2 end]]
+  }
+}
+lappend taps {*}[dict values $spine_taps] {*}$margin_taps
+
+# Each sink joins the nearest tap.
+set members {}
+foreach sink $sinks {
+  lassign $sink iterm x y
+  set best {}
+  foreach tap $taps {
+    set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $tap]
+    }
+  }
+  dict lappend members [lindex $best 1] $sink
+}
+
+# Spines
+# A spine buffer stands at the first tap of every spine pitch along a channel, out to the last tap that has sinks, and
+# each one drives the next spine buffer and the taps of its own span.
+set spine_span [expr {max(1, int(round($clock_spine_pitch / $clock_tap_pitch)))}]
+set feeds {}
+set spine_nets {}
+for {set channel 0} {$channel < [llength $columns]} {incr channel} {
+  foreach side {north south} {
+    set last -1
+    foreach tap [dict keys $members] {
+      lassign $tap x y tap_channel tap_side step
+      if {$tap_channel == $channel && $tap_side eq $side} {
+        set last [expr {max($last, $step)}]
+      }
+    }
+    set feed [lindex $heads $channel]
+    for {set step 0} {$step <= $last} {incr step} {
+      set tap [dict get $spine_taps [list $channel $side $step]]
+      if {$step % $spine_span == 0} {
+        set feed [clock_buffer clock_spine${channel}_${side}$step $clock_spine_buffer [lindex $tap 0] [lindex $tap 1] $feed]
+        lappend spine_nets $feed
+      }
+      dict set feeds $tap $feed
+    }
+  }
+}
+foreach tap $taps {
+  if {[lindex $tap 3] eq "band"} {
+    dict set feeds $tap [lindex $band_feeds [lindex $tap 2]]
+  }
+}
+foreach tap $margin_taps {
+  set spine_tap [dict get $spine_taps [lrange $tap 2 end]]
+  if {[dict exists $feeds $spine_tap]} {
+    dict set feeds $tap [dict get $feeds $spine_tap]
+  }
+}
+
+# Trunk and spine wires
+# These nets carry the long clock wires, so they get double width and spacing on the clock layers.
+set clock_rule_layers [string map {- :} $clock_layers]
+create_ndr -name clock_trunk -width "$clock_rule_layers *2" -spacing "$clock_rule_layers *2"
+foreach net [concat [list $port_net $trunk_net] $heads $band_feeds $spine_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Tap buffers and clock gate clones
+# Free registers hang on a tap buffer. A clock gate is a tap of its own: it is fed straight from the spine, and a gate with
+# registers at several taps gets a clone at each of them, with the same enable and test enable. The original keeps the
+# registers of its largest group.
+set tap_nets {}
+set gated_nets {}
+set gate_groups {}
+set index 0
+foreach tap [dict keys $members] {
+  lassign $tap x y
+  set feed [dict get $feeds $tap]
+  set free {}
+  set groups {}
+  foreach sink [dict get $members $tap] {
+    lassign $sink iterm x y gate
+    if {$gate eq ""} {
+      lappend free $iterm
+    } else {
+      dict lappend groups $gate $iterm
+    }
+  }
+  if {[llength $free]} {
+    set tap_net [clock_buffer clock_tap$index $clock_tap_buffer [lindex $tap 0] [lindex $tap 1] $feed]
+    lappend tap_nets [$tap_net getName]
+    foreach iterm $free {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    incr index
+  }
+  dict for {gate iterms} $groups {
+    dict lappend gate_groups $gate [list $feed $iterms]
+  }
+}
+dict for {gate entries} $gate_groups {
+  set gated [[$gate findITerm GCLK] getNet]
+  set entries [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $entries]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $entries 0 0]
+  lappend gated_nets [$gated getName]
+  set index 0
+  foreach entry [lrange $entries 1 end] {
+    lassign $entry feed iterms
+    incr index
     set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
-    foreach pin {ENA SE CLK} {
+    foreach pin {ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    [$clone findITerm CLK] connect $feed
     set net [odb::dbNet_create $block [$gated getName]_clone$index]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
-    foreach sink [lindex $groups $index] {
-      set iterm [lindex $sink 0]
+    foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
     }
+    lappend gated_nets [$net getName]
   }
-  puts "[$gate getName] split into $count groups of about [llength [lindex $groups 0]] registers"
+  puts "[$gate getName] at [llength $entries] taps"
 }
+puts "[llength $tap_nets] tap buffers and [llength $gated_nets] clock gates for [llength $sinks] sinks"
 
 # Clock gates
-# Each gate moves to the middle of the registers it gates, where the builder puts the root of its tree. The builder leaves a gate
-# where placement put it once the port has a buffer, and the pipeline gate then drove 73 um of wire to its root.
+# Each gate moves to the middle of the registers it gates, where the builder puts the root of its tree.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -85,33 +307,33 @@ foreach inst [$block getInsts] {
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  puts [format "%s placed at %.1f %.1f, the middle of its %d registers" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $xs]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM clock pins come off before the tree, so that the builder puts no macro tree of their own beside the registers.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
-      $iterm disconnect
-    }
-  }
-}
-puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
-
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-repair_clock_nets
+# Leaves
+# The builder works below the taps and gates only. Every gated net must be listed, or its registers get no tree. The names
+# go as one plain string, because the builder splits it at spaces and would keep the braces of a Tcl list.
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets [[dict get $tree_nets link_clk] getName]]] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Crowded branches
-# Where registers crowd a corner (the egress), the builder hangs 21 leaf buffers on one branch buffer 100 um away, and their
-# input slew reached 390 ps at the slow corner. Such a branch gets a buffer at the middle of each group of about eight loads.
+# Where registers crowd, the builder can hang many leaf buffers on one branch buffer far away (21 at 100 um in the egress,
+# with 390 ps of slew at the slow corner). Such a branch gets a buffer at the middle of each group of about eight loads.
+proc location_groups {sinks count} {
+  if {$count == 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set low [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $low / $count}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [location_groups [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -214,6 +436,60 @@ detailed_placement
 # Port budgets now follow the tree, so the constraints are read again with it.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# Tap balance
+# A tap or gate whose registers see the clock well ahead of the latest tap gets buffers in front of it, one for each balance
+# step that it is early, until it comes within the balance window. Without them the band ran 70 ps ahead of the north-east
+# corner, where the event link registers stand, and those take their port budgets from the mean of all registers.
+proc tree_sinks {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } else {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap* [$inst getName]]} {
+    lassign {A Y} input output
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign {CLK GCLK} input output
+  } else {
+    continue
+  }
+  set arrivals [lmap pin [tree_sinks [[$inst findITerm $output] getNet]] {get_property [get_pins $pin] arrival_max_rise}]
+  dict set groups $inst [list $input [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+set target [expr {[tcl::mathfunc::max {*}[lmap {inst entry} $groups {lindex $entry 1}]] - $clock_balance_window}]
+set padded 0
+dict for {inst entry} $groups {
+  lassign $entry input mean
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < round(($target - $mean) / $clock_balance_step)} {incr step} {
+    set net [[$inst findITerm $input] getNet]
+    insert_buffer -buffer_cell $clock_tap_buffer -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/$input] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_balance -net_name clock_balance
+    incr padded
+  }
+}
+puts [format "%d balance buffers towards a mean clock arrival of %.1f ps at every tap" $padded $target]
+detailed_placement
 estimate_parasitics -placement
 
 set reports $::env(SEG_BUILD)/reports

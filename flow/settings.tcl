@@ -23,14 +23,21 @@ set link_chain 0
 # Placement
 set place_density 0.60
 
-# Clock tree: SLVT buffers, with the clock wires estimated on M5
+# Clock tree: own trunk, spines and taps of SLVT buffers, the builder below the taps, clock wires estimated on M5 (pitches
+# in um, balance in ps at the slow corner)
 set clock_port_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_spine_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_sram_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_pitch 40.0
+set clock_spine_pitch 120.0
 set clock_cluster_size 20
 set clock_cluster_diameter 50
-set clock_gate_group_size 1400
+set clock_balance_step 25.0
+set clock_balance_window 40.0
 set clock_branch_fanout 16
 
 # Routing
