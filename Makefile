@@ -134,7 +134,14 @@ $(BUILD)/route_repair.odb: $(BUILD)/route.odb FORCE
 	  openroad -threads $(BACKEND_CORES) -no_init -exit flow/route_repair.tcl \
 	  && openroad -threads $(BACKEND_CORES) -no_init -exit flow/route_repair_apply.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/route_repair.odb FORCE
+# Where the swaps leave misses, buffers and sizes change and only the touched nets are routed again. The
+# repair stage's extraction serves, since swaps keep every wire.
+$(BUILD)/route_buffer.odb: $(BUILD)/route_repair.odb FORCE
+	$(call stage,route_buffer,$< $(BUILD)/route_repair.spef flow/route_buffer.tcl flow/incremental_route.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(CONSTRAINTS),\
+	  SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD) SEG_SPEF=$(BUILD)/route_repair.spef \
+	  openroad -threads $(BACKEND_CORES) -no_init -exit flow/route_buffer.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/route_buffer.odb FORCE
 	$(call backend_stage,finish,$(CONSTRAINTS))
 
 $(BUILD)/final.gds: $(BUILD)/final.odb FORCE

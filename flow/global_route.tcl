@@ -12,7 +12,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Repair on the global routes. New and resized cells are routed again by the incremental router.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement

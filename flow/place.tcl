@@ -6,7 +6,9 @@ estimate_parasitics -placement
 
 # Port buffers, then slew, capacitance and fanout
 buffer_ports -inputs -outputs
-repair_design -slew_margin 10 -cap_margin 10
+# Wires longer than 100 um get repeaters. In run 05 every slew miss after routing lay on a 120 to 150 um wire from a
+# BUFx3 across an SRAM tier, which the estimates had passed.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 global_connect
 
 detailed_placement

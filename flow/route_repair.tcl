@@ -16,7 +16,6 @@ proc extract {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-  file delete $spef
 }
 
 proc summary {file} {

@@ -1,0 +1,256 @@
+# Placement edits on a routed database, with only the touched nets routed again
+
+namespace eval incremental_route {
+  variable cells {}
+  variable nets {}
+  variable footprints {}
+  variable start 0
+}
+
+# Pin shapes of a master, so that threshold-voltage flavours of one cell compare equal
+proc incremental_route::footprint {master} {
+  variable footprints
+  set name [$master getName]
+  if {![dict exists $footprints $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    dict set footprints $name $shapes
+  }
+  return [dict get $footprints $name]
+}
+
+proc incremental_route::cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+}
+
+# Connected pins of a net, ports with their shapes
+proc incremental_route::net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [$bterm getName]@[$box xMin],[$box yMin],[$box xMax],[$box yMax]
+  }
+  return [lsort $pins]
+}
+
+proc incremental_route::signal_nets {block} {
+  set result {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend result $net
+    }
+  }
+  return $result
+}
+
+proc incremental_route_begin {} {
+  set block [ord::get_db_block]
+  set incremental_route::start [clock seconds]
+  remove_fillers
+
+  # Placement and connectivity as routed
+  set incremental_route::cells {}
+  foreach inst [$block getInsts] {
+    dict set incremental_route::cells [$inst getName] [incremental_route::cell_state $inst]
+  }
+  set incremental_route::nets {}
+  foreach net [incremental_route::signal_nets $block] {
+    dict set incremental_route::nets [$net getName] [incremental_route::net_pins $net]
+  }
+  puts "incremental route: [dict size $incremental_route::cells] cells and [dict size $incremental_route::nets] nets recorded"
+
+  global_route -start_incremental
+}
+
+# Nets named in a detailed-router error, found through their nets, pins or cells
+proc incremental_route::named_nets {block message} {
+  set result {}
+  foreach token [regexp -all -inline {[^\s,;:()'"]+} $message] {
+    set token [string trimright $token .]
+    set net [$block findNet $token]
+    if {$net ne "NULL"} {
+      lappend result $net
+      continue
+    }
+    set iterm [$block findITerm $token]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend result [$iterm getNet]
+      continue
+    }
+    set inst [$block findInst $token]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend result [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
+# Keeps the guides of the given nets only, so that the detailed router routes those nets only
+proc incremental_route::keep_guides {block guide_file names} {
+  unset -nocomplain name
+  set kept {}
+  set handle [open $guide_file]
+  while {[gets $handle line] >= 0} {
+    if {![info exists name]} {
+      set name $line
+      set keep [dict exists $names $name]
+    }
+    if {$keep} {
+      append kept $line "\n"
+    }
+    if {$line eq ")"} {
+      unset name
+    }
+  }
+  close $handle
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  set selected [file rootname $guide_file]_selected.guide
+  set handle [open $selected w]
+  puts -nonewline $handle $kept
+  close $handle
+  read_guides $selected
+
+  set missing {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && ![llength [$net getGuides]]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "Nets to be routed have no guides: [lrange $missing 0 9]"
+  }
+}
+
+proc incremental_route_end {{report_dir ""}} {
+  if {$report_dir eq ""} {
+    set report_dir $::env(SEG_BUILD)/reports
+  }
+  set block [ord::get_db_block]
+
+  # New, resized and removed cells
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $incremental_route::cells $name]} {
+      lappend added $inst
+      continue
+    }
+    set before [dict get $incremental_route::cells $name]
+    if {[lindex $before 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    } elseif {$before eq [incremental_route::cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set removed 0
+  dict for {name state} $incremental_route::cells {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+
+  # Only new and changed cells are legalised. The others are locked meanwhile and get their own status back.
+  detailed_placement
+  dict for {name state} $incremental_route::cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] ne [lindex $state 4]} {
+      $inst setPlacementStatus [lindex $state 4]
+    }
+  }
+
+  # Cells whose pins now lie elsewhere
+  set moved 0
+  set shifted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $incremental_route::cells $name]} {
+      continue
+    }
+    set before [dict get $incremental_route::cells $name]
+    if {[lrange $before 1 3] ne [lrange [incremental_route::cell_state $inst] 1 3]} {
+      incr moved
+      lappend shifted $inst
+    } elseif {[incremental_route::footprint [[ord::get_db] findMaster [lindex $before 0]]] ne [incremental_route::footprint [$inst getMaster]]} {
+      lappend shifted $inst
+    }
+  }
+
+  # Nets whose pins were added, removed or moved
+  set reroute {}
+  foreach net [incremental_route::signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $incremental_route::nets $name] || [dict get $incremental_route::nets $name] ne [incremental_route::net_pins $net]} {
+      dict set reroute $name 1
+    }
+  }
+  foreach inst [concat $added $shifted] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  dict for {name flag} $reroute {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "incremental route: [llength $added] cells added, [llength $resized] resized, $moved moved, $removed removed, [dict size $reroute] nets to route"
+
+  global_route -end_incremental -congestion_report_file $report_dir/incremental_route_congestion.rpt
+  set guide_file $report_dir/incremental_route.guide
+  write_guides $guide_file
+
+  # A new cell can take the access point of a pin whose net was not touched, and the router then stops with
+  # DRT-1231. Such nets lose their wires too and the routing is run again.
+  set violations -1
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    incremental_route::keep_guides $block $guide_file $reroute
+    if {![catch {detailed_route -output_drc $report_dir/incremental_route_drc.rpt -verbose 1} message]} {
+      set violations [drt::detailed_route_num_drvs]
+      break
+    }
+    if {![string match *DRT-1231* $message] && ![string match {*no access point*} $message]} {
+      error $message
+    }
+    set named [incremental_route::named_nets $block $message]
+    if {![llength $named]} {
+      error "No net found in the router's message: $message"
+    }
+    foreach net $named {
+      puts "incremental route: [$net getName] routed again after: $message"
+      dict set reroute [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {$violations < 0} {
+    error "Detailed routing stopped on pin access in every attempt"
+  }
+  file delete $guide_file [file rootname $guide_file]_selected.guide
+
+  set result [dict create added [llength $added] resized [llength $resized] moved $moved removed $removed \
+    rerouted [dict size $reroute] seconds [expr {[clock seconds] - $incremental_route::start}] violations $violations]
+  puts "incremental route: $result"
+  return $result
+}
