@@ -14,15 +14,17 @@ global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 
 # Reset synchronisers
-# Both stages of each synchroniser that samples a reset pin go right inside that pin, so that the asynchronous wire
-# stays short. The core reset's copy for the link domain goes beside rst_n too, and the link clock reaches it there.
-# Buffers that timing-driven placement put on the wire follow them. Detailed placement legalises them all, and
-# placement repair buffers the synchronisers' outputs.
+# Both stages of the synchroniser that samples a reset pin for that pin's own clock go right inside the pin, so that the
+# asynchronous wire stays short. Buffers that timing-driven placement put on the wire follow them. The core reset's copy
+# for the link domain stays with the link domain's registers: beside rst_n it put the link clock's only far sink 360 um
+# from the link clock pin, and its asynchronous wire gets repeaters in placement repair instead. Detailed placement
+# legalises the moved cells.
 set core [$block getCoreArea]
-foreach port {rst_n link_rst_n} {
+foreach {port clock} {rst_n clk link_rst_n link_clk} {
   set box [[$block findBTerm $port] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  set clock_net [[$block findBTerm $clock] getNet]
   set moved {}
   set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets]} {
@@ -35,7 +37,7 @@ foreach port {rst_n link_rst_n} {
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend moved $inst
         lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^(.*\.)first_stage} [$inst getName] -> prefix]} {
+      } elseif {[regexp {^(.*\.)first_stage} [$inst getName] -> prefix] && [[$inst findITerm CLK] getNet] eq $clock_net} {
         foreach stage [$block getInsts] {
           if {[string first $prefix [$stage getName]] == 0} {
             lappend moved $stage
