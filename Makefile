@@ -203,6 +203,35 @@ signoff: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/seg.toml -j $(SIGNOFF_CORES) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# The ECO revision on the base's final layout: the event link on the east edge at 555 ps, its own sign-off
+# configuration, and the own checks that apply to it
+ECO_CONSTRAINTS := $(CONSTRAINTS) constraints/seg_eco_func.sdc
+.PHONY: eco signoff-eco
+eco: $(BUILD)/eco_final.gds
+
+$(BUILD)/eco.odb: $(BUILD)/final.odb FORCE
+	$(call stage,eco,$< flow/eco.tcl flow/eco_pins.tcl flow/incremental_route.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(ECO_CONSTRAINTS),\
+	  mkdir -p $(BUILD)/eco/reports \
+	  && SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD)/eco openroad -threads $(BACKEND_CORES) -no_init -exit flow/eco.tcl)
+
+$(BUILD)/eco_final.odb: $(BUILD)/eco.odb FORCE
+	$(call stage,eco_finish,$< flow/finish.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(ECO_CONSTRAINTS),\
+	  mkdir -p $(BUILD)/eco/reports \
+	  && SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD)/eco openroad -threads $(BACKEND_CORES) -no_init -exit flow/finish.tcl)
+
+$(BUILD)/eco_final.gds: $(BUILD)/eco_final.odb FORCE
+	$(call stage,eco_stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/eco_final.def $@)
+
+signoff-eco: $(BUILD)/eco_final.gds
+	status=0; \
+	signoff run signoff/seg_eco.toml -j $(SIGNOFF_CORES) $(RECORD) || status=1; \
+	openroad -no_init -exit -python flow/vt_mix.py $(BUILD)/eco_final.odb 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/eco/reports/vt_mix.txt; \
+	grep -qx 'VT MIX PASS' $(BUILD)/eco/reports/vt_mix.txt || status=1; \
+	openroad -python -no_init -exit flow/check_scan_enable.py $(BUILD)/eco_final.odb 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/eco/reports/scan_enable.txt; \
+	grep -qx 'SCAN ENABLE PASS' $(BUILD)/eco/reports/scan_enable.txt || status=1; \
 	exit $$status
 
 # The project's own checks of the targets that sign-off does not measure
