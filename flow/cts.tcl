@@ -219,9 +219,11 @@ foreach tap $margin_taps {
 }
 
 # Trunk and spine wires
-# These nets carry the long clock wires, so they get double width and spacing on the clock layers.
+# These nets carry the long clock wires, so they get double spacing on the clock layers. Their width stays the
+# layers' own: the kit allows only the widths of each layer's width table, and at double width the router left 39
+# non-rectangular shapes on M4 and M5 that it could not remove.
 set clock_rule_layers [string map {- :} $clock_layers]
-create_ndr -name clock_trunk -width "$clock_rule_layers *2" -spacing "$clock_rule_layers *2"
+create_ndr -name clock_trunk -spacing "$clock_rule_layers *2"
 foreach net [concat [list $port_net $trunk_net] $heads $band_feeds $spine_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
