@@ -423,3 +423,31 @@ north margin                  30 um     egress registers, ``ev_`` pins in the ea
 Macros stand upright (R0 or MY), because their pins lie on M4 along the west
 edge. In each tier they face each other in pairs across pin channels, and the
 channels line up from south to north.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at the middle band. The insertion delay must
+stay within 350 ps at SS on both clocks, and we plan 330 ps: 90 ps from the
+port to the channels, 140 ps along them and 100 ps from a tap through its
+clock gate and leaves to the registers, with the SRAM clock pins counted in
+the leaf load.
+
+The tree is built by ``flow/cts.tcl`` in levels that the script places
+itself. A BUFx24 at the pin drives a trunk root half-way between the outer
+channels, and the root drives one head buffer under each of the four channels.
+Each head drives the channel's north and south spines and a band buffer. Spine
+buffers stand every 120 um up the channel, and taps every 40 um along it, with
+two rows of taps across the middle band and one row in each margin. Every
+register joins its nearest tap, and a clock gate gets one copy at each tap
+that has its registers (34 gates in all), so no gated register lies far from
+its gate. The trunk and spine nets are routed at double width and spacing on
+M4 to M7. The stock builder draws only the leaves under each tap and gate.
+Finally each tap or gate that comes out early gets buffers of about 25 ps
+each, until it lies within 40 ps of the latest.
+
+Each SRAM clock pin gets a buffer of its own, fed one level above the nearest
+leaf of the register tree, so that the macro is clocked a little ahead of the
+registers around it and its 50 ps hold at the inputs is easier to meet.
+``link_clk`` has a small tree of the builder's from its pin in the south
+margin.

@@ -14,6 +14,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 03   2d78ecd  routed     5            +34.3   0      -9.6   0         1,985 (*)  --
 04   c49f137  routed     5            +30.0   0      -4.6   0         0          --
 05   c827095  sign-off   5            +29.2   0      -0.8   0         0, 48 (+)  11,225 um2
+06   3bf51af  routing    5            +12.7   0      -3.2   0         39 (*)     --
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -27,5 +28,9 @@ repair stage on at c827095; its hold figure is sign-off's functional one at FF
 (shift mode reached -16.6 ps) and its area is sign-off's cell area with the
 tree, repair and scan. ``signoff.csv`` holds run 05's figures, written by
 ``signoff run --record``.
+
+Run 06's figures are the flow's own at global route, with the flow's extra
+30 ps of hold uncertainty at the SRAM clock pins, and its DRC count is the
+router's, when the run was stopped in detailed routing.
 
 RTL freeze: the RTL is frozen at commit 2435806. Runs 04 and 05 use it.
