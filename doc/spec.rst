@@ -441,8 +441,9 @@ buffers stand every 120 um up the channel, and taps every 40 um along it, with
 two rows of taps across the middle band and one row in each margin. Every
 register joins its nearest tap, and a clock gate gets one copy at each tap
 that has its registers (34 gates in all), so no gated register lies far from
-its gate. The trunk and spine nets are routed at double width and spacing on
-M4 to M7. The stock builder draws only the leaves under each tap and gate.
+its gate. The trunk and spine nets are routed at double spacing on M4 to
+M7, at the layers' own width, since the kit allows only the widths of each
+layer's width table. The stock builder draws only the leaves under each tap and gate.
 Finally each tap or gate that comes out early gets buffers of about 25 ps
 each, until it lies within 40 ps of the latest.
 
