@@ -51,8 +51,10 @@ The budgets assume a driver no stronger than ``BUFx2_ASAP7_75t_R`` and a load
 of 5 fF at each port. Clock insertion delay inside the block is planned at
 330 ps and limited to 350 ps on both clocks, so the parent can balance the
 four copies with its neighbours. Run 05 reached 284 to 400 ps on ``clk`` at
-SS (mean 332 ps) and up to 149 ps on ``link_clk``, so ``clk`` is still over
-its limit at the north-west channel's registers.
+SS (mean 332 ps) and up to 149 ps on ``link_clk``, so ``clk`` was over its
+limit at the north-west channel's registers. The tree has since been rebuilt
+as the plan's trunk and spines (Budgerigar-SEG specification, section Clock
+tree), and no routed run has measured it yet.
 
 Resets
 ------

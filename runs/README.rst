@@ -33,4 +33,7 @@ Run 06's figures are the flow's own at global route, with the flow's extra
 30 ps of hold uncertainty at the SRAM clock pins, and its DRC count is the
 router's, when the run was stopped in detailed routing.
 
+The ECO revision's runs are recorded apart (ECO run 01 record: first timing
+of the event link on the east edge, on run 05's layout).
+
 RTL freeze: the RTL is frozen at commit 2435806. Runs 04 and 05 use it.

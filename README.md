@@ -11,16 +11,25 @@ the sign-off's own timing is the flat timing.
 
 <img src="runs/images/05-readme.png" width="160" alt="routed layout, signal wires">
 
-**Status: not signed off.** `make signoff` has run from a clean checkout to
-GDS and through every check (run 05), and sign-off's verdict was SIGNOFF OPEN:
-23 checks passed and every failing item is on the open list. Open are a hold
-miss of under 1 ps in functional mode and up to 17 ps on the reset pins in
-shift mode, slew on seven pins, clock-pin slew on three, one DRC rule, the scan
-ports' functional budget and the clock insertion delay. Every open item stands
-in `signoff/pending` with its figure. The ECO revision has not been started.
+**Status: not signed off.** The last run to reach sign-off is run 05, whose
+verdict was SIGNOFF OPEN: 23 checks passed and every failing item was on the
+open list. Every open item of run 05 now has a fix at its cause (a clock tree
+of the plan's own design, reset and scan-port constraints for each mode,
+repeaters on long wires, reset synchronisers at their pins, four-cut via
+stacks at the register files), but no routed run has measured them yet. Run 06
+stopped in detailed routing on off-table clock wire widths, and run 07, from
+commit 118bd6c with that corrected, had not finished when this was committed.
+Until then `signoff/pending` keeps run 05's figures with the commit of each
+fix.
+
+**ECO revision.** The scripts, constraints and sign-off configuration of the
+ECO revision (event link on the north half of the east edge at 555 ps) are in
+(`make eco`, `make signoff-eco`), but the ECO has not yet been run to a routed
+layout. First timing on run 05's layout with the pins moved showed no miss at
+global route, so the base floorplan needs no change for it.
 
 **RTL freeze.** The RTL is frozen at commit 2435806: `rtl/` and `design.json`
-have not changed since, and runs 04 and 05 use it. From here on an RTL change
+have not changed since, and runs 04 to 06 use it. From here on an RTL change
 needs a reason from a report, a review or a failing test, written in its commit
 message, and CI runs coverage.
 
@@ -42,9 +51,11 @@ message, and CI runs coverage.
 | routing | clean | 0 router violations | run 05 |
 | LVS (trace of the GDS) | clean | passed | run 05 |
 | DRC (kit deck) | no class beyond a stock block's | one rule broken: M6 maximum width, 48 markers on 240 of 1,200 windows | run 05 |
-| ECO event link budgets | 555 ps | not started | |
+| outline (die area) | <= 116,000 um2 | 115,668 um2 | run 05 |
+| ECO event link budgets | 555 ps | no miss at global route on run 05's layout with the pins moved, before repair (out +281.4 ps, in +148.4 ps at SS); not yet routed | ECO run 01 |
 
-Figures of runs are recorded in `runs/`, each with the commit it ran on.
+Every figure above is run 05's (commit c827095) unless marked. Figures of runs
+are recorded in `runs/`, each with the commit it ran on.
 
 ## Layout of the repository
 
@@ -83,9 +94,16 @@ GDS. `make signoff` rebuilds everything that changed, runs every check of
 does not measure (`make own-checks`): the clock report (insertion delay, port
 register skew and clock-tree slew at each corner and mode), the scan shift
 simulation through every chain of the final netlist, the four-state check, the
-floorplan and scan check on the final database, and the SLVT share. From a
+floorplan and scan check on the final database, the scan enable's connections
+(with a test that breaks them), and the SLVT share. It then builds the ECO
+revision on the base's final layout and runs its own sign-off configuration
+(`make signoff-eco`). From a
 clean checkout it took about 76 minutes to the GDS on this machine (run 05),
 sign-off about 20 more on twelve cores, and the project's own checks about 10.
-`make views` writes the hand-off views (LEF, netlist, SPEF, Liberty at SS and
-FF, SDC of both modes) next to the GDS. Each stage saves
+`make views` writes the hand-off views of each revision into
+`build/seg/views/REVISION` (LEF, netlist, SPEF per corner, Liberty for max and
+min analysis at SS and FF, SDC of both modes) and checks the Liberty models
+against flat timing. `make supply-model` writes sign-off's bump array
+(`signoff/seg_supply.toml`) from the power grid, and CI fails when the
+committed file differs. Each stage saves
 `build/seg/STAGE.odb` and reruns only when the content of its inputs changes.
