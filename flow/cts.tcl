@@ -486,7 +486,7 @@ dict for {inst entry} $groups {
   for {set step 0} {$step < round(($target - $mean) / $clock_balance_step)} {incr step} {
     set net [[$inst findITerm $input] getNet]
     insert_buffer -buffer_cell $clock_tap_buffer -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/$input] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_balance -net_name clock_balance
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_balance_buffer -net_name clock_balance_net
     incr padded
   }
 }
