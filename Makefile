@@ -272,6 +272,12 @@ clock-report: $(BUILD)/final.odb
 scan-shift:
 	tb/scan_shift.sh
 
+# Arrival of clk at each level of its tree at SS, for the run records
+.PHONY: clock-levels
+clock-levels: $(BUILD)/final.odb
+	SEG_INPUT=$< SEG_CORNER=slow openroad -threads $(BACKEND_CORES) -no_init -exit flow/clock_levels.tcl 2>&1 \
+	  | grep -v '^\[' | tee $(BUILD)/reports/clock_levels_slow.txt
+
 # CI: synthesis through global placement, then the floorplan check on that database, and the supply model
 ci-flow: $(BUILD)/global_place.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED=$<

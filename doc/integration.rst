@@ -52,9 +52,11 @@ of 5 fF at each port. Clock insertion delay inside the block is planned at
 330 ps and limited to 350 ps on both clocks, so the parent can balance the
 four copies with its neighbours. Run 05 reached 284 to 400 ps on ``clk`` at
 SS (mean 332 ps) and up to 149 ps on ``link_clk``, so ``clk`` was over its
-limit at the north-west channel's registers. The tree has since been rebuilt
-as the plan's trunk and spines (Budgerigar-SEG specification, section Clock
-tree), and no routed run has measured it yet.
+limit at the north-west channel's registers. With the plan's trunk and spines
+(Budgerigar-SEG specification, section Clock tree), run 07 reached 266.0 to
+349.6 ps on ``clk`` at SS (mean 309.4 ps) and 187.7 to 260.7 ps at FF, and
+up to 191.4 ps on ``link_clk`` at SS and 129.6 ps at FF. The parent should
+balance against the mean, since the port budgets count from it.
 
 Resets
 ------

@@ -15,6 +15,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 04   c49f137  routed     5            +30.0   0      -4.6   0         0          --
 05   c827095  sign-off   5            +29.2   0      -0.8   0         0, 48 (+)  11,225 um2
 06   3bf51af  routing    5            +12.7   0      -3.2   0         39 (*)     --
+07   df8b71d  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -26,7 +27,8 @@ was not signed off. (+) Router violations, then the kit's deck markers on 240
 of 1,200 windows. Run 05 ran from a clean checkout of 320f026, and from its
 repair stage on at c827095; its hold figure is sign-off's functional one at FF
 (shift mode reached -16.6 ps) and its area is sign-off's cell area with the
-tree, repair and scan. ``signoff.csv`` holds run 05's figures, written by
+tree, repair and scan. Run 07 continued run 06's checkout from the clock-tree
+stage (Run 07 record). ``signoff.csv`` holds run 07's figures, written by
 ``signoff run --record``.
 
 Run 06's figures are the flow's own at global route, with the flow's extra
@@ -36,4 +38,4 @@ router's, when the run was stopped in detailed routing.
 The ECO revision's runs are recorded apart (ECO run 01 record: first timing
 of the event link on the east edge, on run 05's layout).
 
-RTL freeze: the RTL is frozen at commit 2435806. Runs 04 and 05 use it.
+RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 07 use it.

@@ -9,27 +9,28 @@ builder and a rescale loop at one sample per 1.111 ns cycle, and sends one
 ASAP7, with about 66,000 cells and 17 SRAM macros. There is no hierarchy, so
 the sign-off's own timing is the flat timing.
 
-<img src="runs/images/05-readme.png" width="160" alt="routed layout, signal wires">
+<img src="runs/images/07-readme.png" width="160" alt="routed layout of run 07, signal wires">
 
-**Status: not signed off.** The last run to reach sign-off is run 05, whose
-verdict was SIGNOFF OPEN: 23 checks passed and every failing item was on the
-open list. Every open item of run 05 now has a fix at its cause (a clock tree
-of the plan's own design, reset and scan-port constraints for each mode,
-repeaters on long wires, reset synchronisers at their pins, four-cut via
-stacks at the register files), but no routed run has measured them yet. Run 06
-stopped in detailed routing on off-table clock wire widths, and run 07, from
-commit 118bd6c with that corrected, had not finished when this was committed.
-Until then `signoff/pending` keeps run 05's figures with the commit of each
-fix.
+**Status: base revision signed off, not yet released.** Run 07 gave
+SIGNOFF PASS (28 checks passed, the rest not applicable) and every own check
+passed: the clock report, the scan shift simulation, the four-state check, the
+floorplan and scan check, the scan enable's connections and the SLVT share.
+Run 07 was not one clean `make signoff` at one commit: it continued from the
+clock-tree stage of a clean checkout, and its fill, streaming and sign-off ran
+at later commits whose changes were names and the shift constraints (Run 07
+record). The margins are thin: setup has 1.5 ps at SS and `clk` insertion
+delay is 349.6 ps against 350 ps. `signoff/pending` is empty.
 
 **ECO revision.** The scripts, constraints and sign-off configuration of the
 ECO revision (event link on the north half of the east edge at 555 ps) are in
 (`make eco`, `make signoff-eco`), but the ECO has not yet been run to a routed
-layout. First timing on run 05's layout with the pins moved showed no miss at
-global route, so the base floorplan needs no change for it.
+layout, so it is neither signed off nor released. First timing on run 05's
+layout with the pins moved showed no miss at global route, so the base
+floorplan needs no change for it. `make views` has not been run on run 07's
+layout.
 
 **RTL freeze.** The RTL is frozen at commit 2435806: `rtl/` and `design.json`
-have not changed since, and runs 04 to 06 use it. From here on an RTL change
+have not changed since, and runs 04 to 07 use it. From here on an RTL change
 needs a reason from a report, a review or a failing test, written in its commit
 message, and CI runs coverage.
 
@@ -37,25 +38,23 @@ message, and CI runs coverage.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +29.2 ps (TT +300.3, FF +444.0) | run 05 |
-| hold at FF | >= 0 | -0.8 ps on one scan input path (SS +7.3, TT +5.9) | run 05 |
-| scan shift at 100 MHz | setup and hold >= 0 | setup +978.9 ps, hold -16.6 ps at FF on the reset pins | run 05 |
-| throughput | <= 68 cycles a burst | 68 | bench, run 05 |
-| cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,019 synthesised, 74,781 placed (sign-off's count, with the tree, repair and scan) | run 05 |
-| macros | 17 | 17 | run 05 |
-| starting utilisation | 52% | 52.0% (54.1% with the tree and repair) | run 05 |
-| outline | about twice as tall as wide | 237.2 x 474.7 um core | run 05 |
-| SLVT share | <= 35% of cells | 7.1% (LVT 24.6%, RVT 68.2%) | run 05 |
-| clock insertion delay | <= 350 ps, both clocks | clk 399.6 ps (mean 332.1), link_clk 148.7 ps at SS | run 05 |
-| static IR drop | <= 2% per rail | VDD 1.58%, VSS 0.86% | run 05 |
-| routing | clean | 0 router violations | run 05 |
-| LVS (trace of the GDS) | clean | passed | run 05 |
-| DRC (kit deck) | no class beyond a stock block's | one rule broken: M6 maximum width, 48 markers on 240 of 1,200 windows | run 05 |
-| outline (die area) | <= 116,000 um2 | 115,668 um2 | run 05 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, setup slack >= 0 | +1.5 ps (TT +275.2, FF +422.0) | run 07 |
+| hold at FF | >= 0 | +4.0 ps (SS +20.5, TT +13.4) | run 07 |
+| scan shift at 100 MHz | setup and hold >= 0 | setup +480.6 ps, hold +4.0 ps at FF | run 07 |
+| throughput | <= 68 cycles a burst | 68 | bench, run 07 |
+| cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,019 synthesised, 73,918 placed (sign-off's count, with the tree, repair and scan) | run 07 |
+| macros | 17 | 17 | run 07 |
+| starting utilisation | 52% | 52.0% (54.2% with the tree and repair) | run 07 |
+| outline | about twice as tall as wide, die area <= 116,000 um2 | 237.2 x 474.7 um core, 115,668 um2 die | run 07 |
+| SLVT share | <= 35% of cells | 7.8% (LVT 25.7%, RVT 66.5%) | run 07 |
+| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned) | clk 349.6 ps at SS (mean 309.4), 260.7 ps at FF; link_clk 191.4 ps at SS, 129.6 ps at FF | run 07 |
+| static IR drop | <= 2% per rail | VDD 1.85%, VSS 1.07% | run 07 |
+| routing | clean | 0 router violations | run 07 |
+| LVS (trace of the GDS) | clean | passed | run 07 |
+| DRC (kit deck) | no class beyond a stock block's | none, on the 240 of 1,200 windows that sign-off samples | run 07 |
 | ECO event link budgets | 555 ps | no miss at global route on run 05's layout with the pins moved, before repair (out +281.4 ps, in +148.4 ps at SS); not yet routed | ECO run 01 |
 
-Every figure above is run 05's (commit c827095) unless marked. Figures of runs
-are recorded in `runs/`, each with the commit it ran on.
+Figures of runs are recorded in `runs/`, each with the commit it ran on.
 
 ## Layout of the repository
 
