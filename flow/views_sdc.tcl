@@ -1,4 +1,4 @@
-# Constraints of one mode written flat, as sign-off reads them on the final layout at the slow corner
+# Constraints of one mode (SEG_FUNC_SDC or SEG_SHIFT_SDC, the revision's) written flat, as sign-off reads them on the final layout at the slow corner
 set mode $::env(SEG_MODE)
 source $::env(SEG_PLATFORM)/liberty_suppressions.tcl
 foreach lib $::env(SEG_SLOW_LIBS) {
@@ -12,6 +12,6 @@ read_spef $views/${top}_slow.spef
 # Each port delay names the register nearest the mean clock arrival as its reference pin, so the
 # parasitics are read first.
 set ::clock_tree_built 1
-read_sdc constraints/seg_$mode.sdc
+read_sdc $::env(SEG_[string toupper $mode]_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -digits 3 $views/${top}_$mode.sdc

@@ -10,7 +10,7 @@ set views $::env(SEG_VIEWS)
 set spef $views/${top}_$corner.spef
 read_spef $spef
 
-# Functional constraints without port drivers and loads
+# The revision's functional constraints (SEG_FUNC_SDC) without port drivers and loads
 # write_timing_model counts an input's driving cell into every arc from that input (the clock port's into every
 # arc), and an output's load on top of every load in its tables. The parent applies its own drivers and loads,
 # so both commands are ignored while the constraints are read.
@@ -20,7 +20,7 @@ foreach command $port_commands {
   proc $command {args} {}
 }
 set ::clock_tree_built 1
-read_sdc constraints/seg_func.sdc
+read_sdc $::env(SEG_FUNC_SDC)
 foreach command $port_commands {
   rename $command {}
   rename seg_$command $command
