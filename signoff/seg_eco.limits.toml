@@ -11,8 +11,8 @@ output_ns = [0.0, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# At most 3% of the base revision's 74,781 placed standard cells added, resized or moved
+# At most 3% of the base revision's 73,918 placed standard cells (sign-off's count of run 07 and its rebuild) added, resized or moved
 [[goal]]
 figure = "eco_cells_pct"
-value = "100.0 * (cells_added + cells_resized + cells_moved) / 74781"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / 73918"
 max = 3.0
