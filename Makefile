@@ -154,7 +154,8 @@ VIEW_CORNERS := slow fast
 VIEW_NAMES := .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner)_max.lib _$(corner)_min.lib) _func.sdc _shift.sdc
 VIEW_FOLDER = $(BUILD)/views/$(VIEW_REVISION)
 VIEW_REPORTS = $(BUILD)/reports/views_$(VIEW_REVISION)
-VIEW_ENV = SEG_INPUT=$(VIEW_INPUT) SEG_REVISION=$(VIEW_REVISION) SEG_VIEWS=$(VIEW_FOLDER) SEG_REPORTS=$(VIEW_REPORTS)
+VIEW_ENV = SEG_INPUT=$(VIEW_INPUT) SEG_REVISION=$(VIEW_REVISION) SEG_VIEWS=$(VIEW_FOLDER) SEG_REPORTS=$(VIEW_REPORTS) \
+  SEG_FUNC_SDC=$(VIEW_FUNC_SDC) SEG_SHIFT_SDC=constraints/seg_shift.sdc
 
 # $(call view_step,LOG,COMMAND)
 define view_step
@@ -187,23 +188,38 @@ define views_recipe
 	@echo "views $(VIEW_REVISION): $(words $(VIEW_NAMES)) files written in $(VIEW_FOLDER)"
 endef
 
-.PHONY: views views-base
-views: views-base
+.PHONY: views views-base views-eco
+views: views-base views-eco
 
 views-base: VIEW_REVISION := base
 views-base: VIEW_INPUT := $(BUILD)/final.odb
+views-base: VIEW_FUNC_SDC := constraints/seg_func.sdc
 views-base: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
 	$(views_recipe)
 
-# Sign-off: every check, then the project's own scripts on the final layout. RECORD=--record writes the
-# run's figures to runs/signoff.csv.
-SIGNOFF_CORES := 12
+views-eco: VIEW_REVISION := eco
+views-eco: VIEW_INPUT := $(BUILD)/eco_final.odb
+views-eco: VIEW_FUNC_SDC := constraints/seg_eco_func.sdc
+views-eco: | $(if $(wildcard $(BUILD)/eco_final.odb),,$(BUILD)/eco_final.odb)
+	$(views_recipe)
+
+# Sign-off of both revisions, side by side once the base layout is streamed. For each: its views (which
+# sign-off compares with the committed ones), every check, then the project's own scripts on its final layout.
+# The ECO's branch writes to $(BUILD)/logs/signoff_eco.log, printed at the end. RECORD=--record writes each
+# run's figures to runs/signoff.csv, and RELEASE=--release applies the release bars, under which nothing may be
+# open. A failure in one revision does not stop the other.
+SIGNOFF_CORES := 7
 RECORD ?=
+RELEASE ?=
 signoff: $(BUILD)/final.gds
-	status=0; \
-	signoff run signoff/seg.toml -j $(SIGNOFF_CORES) $(RECORD) || status=1; \
+	@mkdir -p $(BUILD)/logs; status=0; \
+	$(MAKE) --no-print-directory signoff-eco > $(BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!; \
+	echo "signoff: the ECO revision's branch runs beside the base's, log in $(BUILD)/logs/signoff_eco.log"; \
+	$(MAKE) --no-print-directory views-base || status=1; \
+	signoff run signoff/seg.toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$eco || status=1; \
+	echo "signoff: the ECO revision's branch"; cat $(BUILD)/logs/signoff_eco.log; \
 	exit $$status
 
 # The ECO revision on the base's final layout: the event link on the east edge at 555 ps, its own sign-off
@@ -225,9 +241,15 @@ $(BUILD)/eco_final.odb: $(BUILD)/eco.odb FORCE
 $(BUILD)/eco_final.gds: $(BUILD)/eco_final.odb FORCE
 	$(call stage,eco_stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/eco_final.def $@)
 
+# The ECO's own checks: clock report with its constraints, scan shift through its netlist, scan enable and SLVT
+# share. The floorplan check is the base's, whose event pins lie on the north edge, so it does not apply.
 signoff-eco: $(BUILD)/eco_final.gds
 	status=0; \
-	signoff run signoff/seg_eco.toml -j $(SIGNOFF_CORES) $(RECORD) || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	signoff run signoff/seg_eco.toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_INPUT=$(BUILD)/eco_final.odb CLOCK_FUNC_SDC=constraints/seg_eco_func.sdc \
+	  CLOCK_REPORTS=$(BUILD)/eco/reports || status=1; \
+	tb/scan_shift.sh $(BUILD)/eco_final.v || status=1; \
 	openroad -no_init -exit -python flow/vt_mix.py $(BUILD)/eco_final.odb 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/eco/reports/vt_mix.txt; \
 	grep -qx 'VT MIX PASS' $(BUILD)/eco/reports/vt_mix.txt || status=1; \
 	openroad -python -no_init -exit flow/check_scan_enable.py $(BUILD)/eco_final.odb 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/eco/reports/scan_enable.txt; \
@@ -260,13 +282,17 @@ vt-mix: $(BUILD)/final.odb
 	grep -qx 'VT MIX PASS' $(BUILD)/reports/vt_mix.txt
 
 # Insertion delay, port register skew and clock slew at each corner and mode. Every session runs,
-# and the report's last line decides.
-clock-report: $(BUILD)/final.odb
-	@status=0; for corner in slow fast; do for mode in func shift; do \
-	  SEG_INPUT=$< SEG_CORNER=$$corner SEG_MODE=$$mode SEG_SDC=constraints/seg_$$mode.sdc \
+# and the report's last line decides. CLOCK_INPUT, CLOCK_FUNC_SDC and CLOCK_REPORTS name another revision's.
+CLOCK_INPUT ?= $(BUILD)/final.odb
+CLOCK_FUNC_SDC ?= constraints/seg_func.sdc
+CLOCK_REPORTS ?= $(BUILD)/reports
+clock-report: $(CLOCK_INPUT)
+	@mkdir -p $(CLOCK_REPORTS); status=0; for corner in slow fast; do for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(CLOCK_FUNC_SDC) || echo constraints/seg_shift.sdc); \
+	  SEG_INPUT=$< SEG_CORNER=$$corner SEG_MODE=$$mode SEG_SDC=$$sdc \
 	    openroad -threads $(BACKEND_CORES) -no_init -exit flow/clock_report.tcl 2>&1 \
-	    | grep -v '^\[INFO' | tee $(BUILD)/reports/clock_$${corner}_$$mode.txt || true; \
-	  grep -qx 'CLOCK REPORT PASS' $(BUILD)/reports/clock_$${corner}_$$mode.txt || status=1; \
+	    | grep -v '^\[INFO' | tee $(CLOCK_REPORTS)/clock_$${corner}_$$mode.txt || true; \
+	  grep -qx 'CLOCK REPORT PASS' $(CLOCK_REPORTS)/clock_$${corner}_$$mode.txt || status=1; \
 	done; done; exit $$status
 
 scan-shift:

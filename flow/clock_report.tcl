@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set insertion_limit 350.0
 
 # Extraction alone leaves the timer without parasitics, so they go through a SPEF file.
-set spef [file join [file dirname $::env(SEG_INPUT)] clock_report_$corner.spef]
+set spef [file rootname $::env(SEG_INPUT)]_clock_report_$corner.spef
 extract_parasitics -ext_model_file $::env(SEG_PLATFORM)/rcx_patterns.rules
 write_spef $spef
 read_spef $spef

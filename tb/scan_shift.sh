@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 : "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}"
 netlist=${1:-build/seg/final.v}
 models=$FLOW_HOME/platforms/asap7/verilog
-out=build/tb/scan_shift
+out=build/tb/scan_shift/$(basename "$netlist" .v)
 mkdir -p "$out"
 rm -f "$out/scan_shift"
 [ -s "$netlist" ] || { echo "No netlist $netlist"; exit 1; }
