@@ -71,70 +71,20 @@ proc incremental_route_begin {} {
   global_route -start_incremental
 }
 
-# Nets named in a detailed-router error, found through their nets, pins or cells
-proc incremental_route::named_nets {block message} {
+# Nets of the pins that the detailed router reports without an access point (DRT-1231), from its log
+proc incremental_route::pins_without_access {block log} {
   set result {}
-  foreach token [regexp -all -inline {[^\s,;:()'"]+} $message] {
-    set token [string trimright $token .]
-    set net [$block findNet $token]
-    if {$net ne "NULL"} {
-      lappend result $net
-      continue
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "The router's pin $pin is not found in the design"
     }
-    set iterm [$block findITerm $token]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend result [$iterm getNet]
-      continue
-    }
-    set inst [$block findInst $token]
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend result [$iterm getNet]
-        }
-      }
-    }
+    lappend result [$iterm getNet]
   }
   return [lsort -unique $result]
-}
-
-# Keeps the guides of the given nets only, so that the detailed router routes those nets only
-proc incremental_route::keep_guides {block guide_file names} {
-  unset -nocomplain name
-  set kept {}
-  set handle [open $guide_file]
-  while {[gets $handle line] >= 0} {
-    if {![info exists name]} {
-      set name $line
-      set keep [dict exists $names $name]
-    }
-    if {$keep} {
-      append kept $line "\n"
-    }
-    if {$line eq ")"} {
-      unset name
-    }
-  }
-  close $handle
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  set selected [file rootname $guide_file]_selected.guide
-  set handle [open $selected w]
-  puts -nonewline $handle $kept
-  close $handle
-  read_guides $selected
-
-  set missing {}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && ![llength [$net getGuides]]} {
-      lappend missing $name
-    }
-  }
-  if {[llength $missing]} {
-    error "Nets to be routed have no guides: [lrange $missing 0 9]"
-  }
 }
 
 proc incremental_route_end {{report_dir ""}} {
@@ -216,28 +166,42 @@ proc incremental_route_end {{report_dir ""}} {
   }
   puts "incremental route: [llength $added] cells added, [llength $resized] resized, $moved moved, $removed removed, [dict size $reroute] nets to route"
 
+  # Every net keeps its guide from the incremental global route. The router keeps the wires of the nets that
+  # still have them and routes the others.
   global_route -end_incremental -congestion_report_file $report_dir/incremental_route_congestion.rpt
-  set guide_file $report_dir/incremental_route.guide
-  write_guides $guide_file
+  set missing {}
+  dict for {name flag} $reroute {
+    set net [$block findNet $name]
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && ![llength [$net getGuides]]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "Nets to be routed have no guides: [lrange $missing 0 9]"
+  }
 
-  # A new cell can take the access point of a pin whose net was not touched, and the router then stops with
-  # DRT-1231. Such nets lose their wires too and the routing is run again.
+  # The router can stop with DRT-1231 on a pin whose net was not touched, when a neighbour's wire takes its last
+  # access point. Such nets lose their wires too and the routing runs again. The router's messages go to a file of
+  # their own for each attempt, which is copied into the log, since the error that it raises names no pin.
   set violations -1
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    incremental_route::keep_guides $block $guide_file $reroute
-    if {![catch {detailed_route -output_drc $report_dir/incremental_route_drc.rpt -verbose 1} message]} {
+    set log $report_dir/incremental_route_drt_$attempt.log
+    utl::redirectFileBegin $log
+    set failed [catch {detailed_route -output_drc $report_dir/incremental_route_drc.rpt -verbose 1} message]
+    utl::redirectFileEnd
+    set handle [open $log]
+    puts -nonewline [read $handle]
+    close $handle
+    if {!$failed} {
       set violations [drt::detailed_route_num_drvs]
       break
     }
-    if {![string match *DRT-1231* $message] && ![string match {*no access point*} $message]} {
-      error $message
-    }
-    set named [incremental_route::named_nets $block $message]
+    set named [incremental_route::pins_without_access $block $log]
     if {![llength $named]} {
-      error "No net found in the router's message: $message"
+      error "Detailed routing failed: $message"
     }
     foreach net $named {
-      puts "incremental route: [$net getName] routed again after: $message"
+      puts "incremental route: [$net getName] routed again after a pin without access point"
       dict set reroute [$net getName] 1
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -247,7 +211,6 @@ proc incremental_route_end {{report_dir ""}} {
   if {$violations < 0} {
     error "Detailed routing stopped on pin access in every attempt"
   }
-  file delete $guide_file [file rootname $guide_file]_selected.guide
 
   set result [dict create added [llength $added] resized [llength $resized] moved $moved removed $removed \
     rerouted [dict size $reroute] seconds [expr {[clock seconds] - $incremental_route::start}] violations $violations]
