@@ -180,6 +180,21 @@ proc incremental_route_end {{report_dir ""}} {
     error "Nets to be routed have no guides: [lrange $missing 0 9]"
   }
 
+  # Non-default rules of the nets that keep their wires are taken off while the router runs, and put back after it.
+  # The router judges those wires against their rules again, where they meet pin shapes and rails, although the
+  # full route left them clean: on run 07's layout it read 452 markers, nearly all between the clock tree's rule
+  # nets and VDD, VSS or signal pins on M1 and M2, all over the die, and it ripped up clock nets 100 um from any
+  # change. Signoff's DRC judges the wires as they are.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $reroute [$net getName]]} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "incremental route: [dict size $rules] nets' non-default rules set aside while routing"
+
   # The router can stop with DRT-1231 on a pin whose net was not touched, when a neighbour's wire takes its last
   # access point. Such nets lose their wires too and the routing runs again. The router's messages go to a file of
   # their own for each attempt, which is copied into the log, since the error that it raises names no pin.
@@ -207,6 +222,9 @@ proc incremental_route_end {{report_dir ""}} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+  }
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
   }
   if {$violations < 0} {
     error "Detailed routing stopped on pin access in every attempt"
