@@ -19,14 +19,19 @@ ports                                      edge
 =========================================  ==============================
 ``in_valid``, ``in_ready``, ``in_data``    south, centre
 ``link_clk``, ``link_rst_n``               south, beside the ingress
-``ev_valid``, ``ev_ready``, ``ev_data``    north, east half (base revision)
+``ev_valid``, ``ev_ready``, ``ev_data``    base revision: north, east half;
+                                           ECO revision: east, north half
 ``clk``, ``rst_n``                         west, at the middle band
 ``scan_en``, ``scan_in``, ``scan_out``     west
 =========================================  ==============================
 
-The ECO revision moves the event link to the north half of the east edge.
-Until the basecaller's event network has its new floorplan approved, the
-parent must plan for the base revision's north-edge pins.
+The two revisions are one design with one RTL. The ECO revision moves the
+130 event link pins to the east edge, on M4 from y = 448.8 um to 473.6 um of
+the die every 0.192 um, each at the mean height of the registers behind it,
+and tightens their budgets (below). Every other pin keeps its shape and place,
+and the clock trees, macros and logic are the base revision's. Each revision
+has its own views (Hand-off views), and the parent takes the one that matches
+its floorplan.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry the supply mesh, so the
 parent routes no signals over the block on those layers.
@@ -55,8 +60,10 @@ SS (mean 332 ps) and up to 149 ps on ``link_clk``, so ``clk`` was over its
 limit at the north-west channel's registers. With the plan's trunk and spines
 (Budgerigar-SEG specification, section Clock tree), run 07 reached 266.0 to
 349.6 ps on ``clk`` at SS (mean 309.4 ps) and 187.7 to 260.7 ps at FF, and
-up to 191.4 ps on ``link_clk`` at SS and 129.6 ps at FF. The parent should
-balance against the mean, since the port budgets count from it.
+up to 191.4 ps on ``link_clk`` at SS and 129.6 ps at FF. The ECO revision
+keeps the tree, and read 266.1 to 349.8 ps on ``clk`` at SS (mean 309.6 ps)
+and 187.8 to 261.2 ps at FF, with ``link_clk`` unchanged (ECO run 02). The
+parent should balance against the mean, since the port budgets count from it.
 
 Resets
 ------
@@ -67,6 +74,28 @@ reset pin falls, and a beat taken in that time is dropped with the rest of
 its packet. After ``rst_n`` rises the block sweeps its context store for
 2,048 core cycles (2.3 us) before it starts the first burst, while the burst
 buffer already takes up to 128 beats.
+
+Scan
+----
+
+The block has eight scan chains, stitched by location after placement, with
+``scan_in[i]`` feeding chain i and ``scan_out[i]`` ending it. Chain 0 holds
+the 207 flops of the ``link_clk`` domain, so no chain crosses clocks. Chains 1
+to 7 hold the core domain's flops, 2,079 each (the stitch stage's log of the
+base revision). A test therefore shifts 2,079 cycles to load every chain, and
+chain 0 runs on ``link_clk`` while the others run on ``clk``. ASAP7's scan flop
+has only an inverted output, so each chain inverts a bit once for every flop:
+a pattern comes out of chain i inverted where the chain has an odd length, as
+chain 0 and chains 1 to 7 all do.
+
+In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 100 MHz from
+their pins. The tester must give ``scan_in`` 4.0 ns after the clock edge at
+most and may sample ``scan_out`` 4.0 ns before the next edge (the ``shift``
+constraints). In ``func`` mode ``scan_en`` must be held at 0; the functional
+constraints then time neither ``scan_in`` nor ``scan_out``. Both resets stay
+high through shift and capture (Budgerigar-SEG specification, section Test).
+The ECO revision changes no scan connection: it adds buffers on the event
+link's nets only, and its scan shift simulation runs through the same chains.
 
 Supply
 ------
@@ -92,8 +121,11 @@ stand on a 25 um grid at x = 18.6 + 25i (i = 0 to 8) and y = 12.3 + 25j
 (j = 0 to 18). VDD takes the sites with i even and j odd (45 bumps), and VSS
 those with i odd and j even (40 bumps). Sign-off reads the array as
 the source points under ``[power]`` in the sign-off configuration, eight 2 um
-squares along each strap under each pad. Each SRAM is counted at 2 mW on top
-of its Liberty power.
+squares along each strap under each pad. ``make supply-model`` writes them from
+the power grid (``flow/supply_model.py``), and CI fails where the committed file
+differs from a fresh one. Each SRAM is counted at 2 mW on top of its Liberty
+power. On this array, sign-off's static solver read 1.85% on VDD and 1.07% on
+VSS on the base revision's routed layout (run 07), at 114.0 mW.
 
 The specification allows 2% of the 0.7 V supply (14 mV) on each rail. This
 budget is used by the block alone, so the parent's own drop from the bumps
@@ -138,9 +170,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views that chip integration takes from each
-revision's final layout into ``build/seg/views/REVISION``. The base revision
-is built from ``build/seg/final.odb``, and the ECO revision gets a rule of its
-own on its database. The GDS is ``build/seg/final.gds`` from ``make final``.
+revision's final layout into ``build/seg/views/REVISION``: ``views-base`` from
+``build/seg/final.odb`` under the base constraints, and ``views-eco`` from
+``build/seg/eco_final.odb`` under the ECO's (``constraints/seg_eco_func.sdc``).
+Each Liberty file is written in a session of its own with only its corner's
+libraries loaded. The GDS files are ``build/seg/final.gds`` (``make final``)
+and ``build/seg/eco_final.gds`` (``make eco``).
 
 =====================================  ===============================================
 file                                   contents
@@ -165,7 +200,8 @@ values. They are written per corner so that the parent reads each with
 ``read_spef -corner`` as it would for any other block. The LEF and the four
 Liberty files of each revision are also committed in ``views/REVISION``.
 Their first line names the generator, and sign-off compares them with the
-ones that ``make views`` has just built. Netlists, SPEF and GDS are never
+ones that ``make views`` has just built. The committed base views were written
+from run 07's layout and the ECO views from ECO run 02's. Netlists, SPEF and GDS are never
 committed.
 
 Each timing model is written in a session with only its own corner's
@@ -200,10 +236,10 @@ its LVS needs no netlist with the physical cells.
 own against flat timing of the layout. Every clocked port is timed with zero
 port delays on its clock's edge and a 5 fF load, and each arc class must agree
 within 1 ps, or the target fails. The table goes to
-``reports/views_REVISION/check.txt``. On the run 05 layout the differences
-were as follows, in ps and positive where the model is optimistic. For the
-outputs, setup and hold stand for the late and the early clock-to-output
-delay.
+``reports/views_REVISION/check.txt``. On the base revision's layout of run 07,
+from which the committed base views were written, the differences were as
+follows, in ps and positive where the model is optimistic. For the outputs,
+setup and hold stand for the late and the early clock-to-output delay.
 
 =====================  =====  ======  ======  ======
 ports                  clock  check   SS      FF
@@ -211,12 +247,17 @@ ports                  clock  check   SS      FF
 ``ev_ready``           clk    setup    0.0     0.0
 ``ev_ready``           clk    hold     0.0     0.0
 ``ev_valid``,          clk    setup   +0.1     0.0
-``ev_data``                   hold    -0.1     0.0
+``ev_data``                   hold     0.0     0.0
 ``in_valid``,          link   setup    0.0     0.0
 ``in_data``                   hold     0.0     0.0
 ``in_ready``           link   setup   +0.1     0.0
 ``in_ready``           link   hold    -0.1     0.0
 =====================  =====  ======  ======  ======
+
+Every arc class agrees within 0.1 ps, the step in which the check prints
+its figures; the check does not break the remainder down further. On the ECO
+revision's layout (ECO run 02) every arc class agreed within 0.2 ps at both
+corners, the largest being the event link's outputs.
 
 The 5 fF load lies between the tables' points of 2.88 and 5.76 fF, so the
 check covers the interpolation too. Run 05's views, written before these
@@ -230,6 +271,10 @@ that matters.
 
 Closing the ports
 -----------------
+
+The parent takes the views of the revision that matches its floorplan: the
+ECO revision's event link pins and arcs differ from the base's, and its
+``ev_`` budgets are 555 ps. The rest below holds for both.
 
 The parent reads both libraries of a corner, with ``-max`` and ``-min``
 (OpenSTA: ``read_liberty -corner slow -max seg_top_slow_max.lib`` and

@@ -424,6 +424,13 @@ Macros stand upright (R0 or MY), because their pins lie on M4 along the west
 edge. In each tier they face each other in pairs across pin channels, and the
 channels line up from south to north.
 
+This is the base revision's floorplan. The ECO revision keeps it: the macros,
+the clock trees and every other pin stay, the 130 ``ev_`` pins move to the
+north half of the east edge, beside the event FIFO, their port buffers move
+with them, and the event link's paths may gain buffers or other sizes, on at
+most 3% of the cells (Budgerigar-SEG integration notes, section Outline and
+pins).
+
 Clock tree
 ----------
 
