@@ -13,3 +13,18 @@ seg,setup_slack_ns,0.001465
 seg,synth_cells,66019
 seg,timed_endpoints,61264
 seg,wire_length_um,461180
+seg_eco,bench_burst_cycles,68
+seg_eco,cell_area_um2,11327.6
+seg_eco,core_area_um2,112574
+seg_eco,die_area_um2,115668
+seg_eco,eco_cells_pct,0.188046
+seg_eco,excepted_endpoints,92
+seg_eco,exceptions,6
+seg_eco,hold_slack_ns,0.004013
+seg_eco,max_delays_ns,1.111
+seg_eco,period_ns,1.111
+seg_eco,power_mw,114.008
+seg_eco,setup_slack_ns,0.001506
+seg_eco,synth_cells,66019
+seg_eco,timed_endpoints,61264
+seg_eco,wire_length_um,468253
