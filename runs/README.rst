@@ -16,6 +16,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 05   c827095  sign-off   5            +29.2   0      -0.8   0         0, 48 (+)  11,225 um2
 06   3bf51af  routing    5            +12.7   0      -3.2   0         39 (*)     --
 07   df8b71d  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
+08   6af9c1b  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -28,14 +29,28 @@ of 1,200 windows. Run 05 ran from a clean checkout of 320f026, and from its
 repair stage on at c827095; its hold figure is sign-off's functional one at FF
 (shift mode reached -16.6 ps) and its area is sign-off's cell area with the
 tree, repair and scan. Run 07 continued run 06's checkout from the clock-tree
-stage (Run 07 record). ``signoff.csv`` holds run 07's figures, written by
-``signoff run --record``.
+stage (Run 07 record). Run 08 is one clean ``make signoff`` of both
+revisions from a fresh checkout of 6af9c1b, and the design of release 1.0
+(Run 08 record). ``signoff.csv`` holds run 08's figures of both revisions
+(``seg`` and ``seg_eco``), written by ``signoff run --record``.
 
 Run 06's figures are the flow's own at global route, with the flow's extra
 30 ps of hold uncertainty at the SRAM clock pins, and its DRC count is the
 router's, when the run was stopped in detailed routing.
 
-The ECO revision's runs are recorded apart (ECO run 01 record: first timing
-of the event link on the east edge, on run 05's layout).
+The ECO revision's runs are recorded apart:
 
-RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 07 use it.
+===  =======  ===========================  ==========  ========  =========  =======
+run  commit   stage                        base        SS setup  FF hold    changed
+                                                       (ev, ps)  (ev, ps)   cells
+===  =======  ===========================  ==========  ========  =========  =======
+01   c827095  first timing, no repair      run 05      +148.4    +74.2      --
+02   6af9c1b  routed, sign-off unrecorded  run 07      +137.2    +46.7      139
+08   6af9c1b  routed, signed off (run 08)  run 08      +137.2    +46.7      139
+===  =======  ===========================  ==========  ========  =========  =======
+
+Event link slacks are the worst of its 260 paths, the ECO stage's own timing:
+global route for run 01, extracted wires after the incremental route for runs
+02 and 08 (ECO run 01 and 02 records, Run 08 record).
+
+RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 08 use it.
