@@ -90,7 +90,7 @@ setup, func SS / TT / FF     +1.5 / +275.2 / +422.0 ps    +1.5 / +242.1 / +297.2
 hold, func SS / TT / FF      +20.5 / +13.4 / +4.0 ps      +20.5 / +13.4 / +4.0 ps
 setup, shift SS / TT / FF    +480.6 / +622.9 / +699.7 ps  +480.4 / +622.9 / +701.6 ps
 hold, shift SS / TT / FF     +20.5 / +13.4 / +4.0 ps      +20.5 / +13.4 / +4.0 ps
-event link output setup, SS  within the base's slack      +236.1 ps
+event link output setup, SS  +416.1 ps                    +236.1 ps
 clk insertion, SS            266.0 / 309.4 / 349.6 ps     266.1 / 309.6 / 349.8 ps
 clk insertion, FF            187.7 / 215.7 / 260.7 ps     187.8 / 215.9 / 261.2 ps
 link_clk insertion, SS / FF  max 191.4 / 129.6 ps         max 191.4 / 129.6 ps

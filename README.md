@@ -54,7 +54,7 @@ extracted parasitics; insertion delays come from the project's clock report.
 | core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +1.5 ps (TT +275.2, FF +422.0) | +1.5 ps (TT +242.1, FF +297.2) |
 | hold at FF | >= 0 | +4.0 ps (SS +20.5, TT +13.4) | +4.0 ps (SS +20.5, TT +13.4) |
 | scan shift at 100 MHz | setup and hold >= 0 | setup +480.6 ps at SS, hold +4.0 ps at FF | setup +480.4 ps at SS, hold +4.0 ps at FF |
-| event link budgets | base 444 ps, ECO 555 ps | within the base's slack above | output setup +236.1 ps at SS, +360.2 at FF; the ECO stage's own: setup +137.2 / +305.0 ps, hold +134.1 / +46.7 ps at SS / FF |
+| event link budgets | base 444 ps, ECO 555 ps | output setup +416.1 ps at SS, +510.5 at FF | output setup +236.1 ps at SS, +360.2 at FF; the ECO stage's own: setup +137.2 / +305.0 ps, hold +134.1 / +46.7 ps at SS / FF |
 | ECO change | at most 3% of the base's 73,918 cells | -- | 139 cells (8 added, 1 resized, 130 moved), 0.19%; 268 nets rerouted |
 | throughput | <= 68 cycles a burst | 68 | 68 |
 | cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,019 synthesised, 73,918 placed | 73,926 placed |
