@@ -31,13 +31,19 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/seg/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/seg/base
 export SEG_DONT_USE := $(DONT_USE)
 
+# Wall time and peak resident memory of each step that runs, a line each in $(MEMORY) (flow/peak_memory.py)
+MEMORY := $(BUILD)/reports/memory.tsv
+MEASURE = $(PYTHON) flow/peak_memory.py run $(MEMORY)
+WATCH = $(PYTHON) flow/peak_memory.py watch $(MEMORY)
+
 # $(call stage,NAME,INPUTS,COMMAND): runs COMMAND unless the stamp of INPUTS is unchanged
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@if $(STAMP) $(BUILD)/$(1).sha256 $@ $(2); then echo "$(1): up to date"; else \
 	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; start=$$(date +%s); \
-	  ( $(3) ) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }; \
-	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  ( $(3) ) > $(BUILD)/logs/$(1).log 2>&1 & step=$$!; $(WATCH) $(1) $$step & watch=$$!; \
+	  wait $$step || { wait $$watch || true; tail -40 $(BUILD)/logs/$(1).log; exit 1; }; wait $$watch || true; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s, peak $$(awk -F'\t' '$$1 == "$(1)" {peak = $$3} END {print peak}' $(MEMORY)) GB"; \
 	  $(STAMP) --write $(BUILD)/$(1).sha256 $@ $(2); fi
 endef
 
@@ -47,7 +53,10 @@ define openroad_stage
 	  SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD) $(OPENROAD) flow/$(1).tcl)
 endef
 
-CONSTRAINTS := constraints/seg_func.sdc constraints/seg_shift.sdc constraints/seg_common.sdc
+# The flow's stages read the functional constraints alone, with the scan enable free (flow/setup.tcl), and never
+# the shift constraints: shift paths get hold repair through the functional clocks, under which every register is
+# clocked (tests/flow_clocks.tcl).
+CONSTRAINTS := constraints/seg_func.sdc constraints/seg_common.sdc
 
 .PHONY: synth floorplan place ci-flow check-floorplan FORCE
 
@@ -94,8 +103,9 @@ $(BUILD)/reports/place_cells.png: $(BUILD)/place.odb FORCE
 	  SEG_INPUT=$< SEG_IMAGE=$(CURDIR)/$(BUILD)/reports/place QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/images.tcl)
 
-# Stages after placement: both corners, eight threads
+# Stages after placement: both corners, eight threads. Own checks on a final layout take four.
 BACKEND_CORES := 8
+CHECK_CORES := 4
 # The kit has a second, later FF view of the RVT SIMPLE cells, and the fast corner takes the one of the slow view's date.
 export SEG_FAST_LIBS := $(sort $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2*))) $(MACRO_LIBS)
 
@@ -203,23 +213,38 @@ views-eco: VIEW_FUNC_SDC := constraints/seg_eco_func.sdc
 views-eco: | $(if $(wildcard $(BUILD)/eco_final.odb),,$(BUILD)/eco_final.odb)
 	$(views_recipe)
 
-# Sign-off of both revisions, side by side once the base layout is streamed. For each: its views (which
-# sign-off compares with the committed ones), every check, then the project's own scripts on its final layout.
-# The ECO's branch writes to $(BUILD)/logs/signoff_eco.log, printed at the end. RECORD=--record writes each
-# run's figures to runs/signoff.csv, and RELEASE=--release applies the release bars, under which nothing may be
-# open. A failure in one revision does not stop the other.
+# Sign-off of both revisions once the base layout is streamed, in three phases ordered by memory so that a clean
+# run fits in 48 GB unattended: the ECO stage's detailed route (about 25 GB) never runs beside a sign-off run,
+# and the two sign-off runs never run side by side. Each phase keeps a second branch of lighter steps beside its
+# largest step.
+#   1. the ECO revision's layout (ECO stage, finish, stream), beside the base's views and own checks
+#   2. the base's sign-off, beside the ECO's views and own checks
+#   3. the ECO's sign-off, alone, on more cores
+# Each revision's views are built before its sign-off run, which compares them with the committed ones.
+# RECORD=--record writes each run's figures to runs/signoff.csv, and RELEASE=--release applies the release bars,
+# under which nothing may be open. A failure in one revision does not stop the other. The whole recipe's tree is
+# watched too (the line 'signoff' in $(MEMORY)), and every step's wall time and peak memory are printed at the end.
 SIGNOFF_CORES := 7
+SIGNOFF_ALONE_CORES := 14
 RECORD ?=
 RELEASE ?=
 signoff: $(BUILD)/final.gds
-	@mkdir -p $(BUILD)/logs; status=0; \
-	$(MAKE) --no-print-directory signoff-eco > $(BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!; \
-	echo "signoff: the ECO revision's branch runs beside the base's, log in $(BUILD)/logs/signoff_eco.log"; \
-	$(MAKE) --no-print-directory views-base || status=1; \
-	signoff run signoff/seg.toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE) || status=1; \
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports; status=0; \
+	$(WATCH) signoff $$$$ & machine=$$!; \
+	echo "signoff: phase 1, the ECO revision's layout beside the base's views and own checks (ECO log: $(BUILD)/logs/signoff_eco_layout.log)"; \
+	$(MAKE) --no-print-directory eco > $(BUILD)/logs/signoff_eco_layout.log 2>&1 & eco=$$!; \
+	$(MEASURE) views_base -- $(MAKE) --no-print-directory views-base || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$eco || status=1; \
-	echo "signoff: the ECO revision's branch"; cat $(BUILD)/logs/signoff_eco.log; \
+	wait $$eco || status=1; cat $(BUILD)/logs/signoff_eco_layout.log; \
+	echo "signoff: phase 2, the base's sign-off beside the ECO revision's views and own checks (ECO log: $(BUILD)/logs/signoff_eco_checks.log)"; \
+	$(MAKE) --no-print-directory eco-checks > $(BUILD)/logs/signoff_eco_checks.log 2>&1 & checks=$$!; \
+	$(MEASURE) signoff_base -- signoff run signoff/seg.toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE) || status=1; \
+	wait $$checks || status=1; cat $(BUILD)/logs/signoff_eco_checks.log; \
+	echo "signoff: phase 3, the ECO revision's sign-off"; \
+	$(MEASURE) signoff_eco -- signoff run signoff/seg_eco.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) $(RELEASE) || status=1; \
+	kill $$machine; wait $$machine || true; \
+	echo "signoff: each step's wall time and peak resident memory of its process tree ($(MEMORY))"; \
+	{ printf 'step\twall_s\tpeak_GB\tlargest_process_GB\tsamples\n'; cat $(MEMORY); } | column -t -s "$$(printf '\t')"; \
 	exit $$status
 
 # The ECO revision on the base's final layout: the event link on the east edge at 555 ps, its own sign-off
@@ -241,26 +266,46 @@ $(BUILD)/eco_final.odb: $(BUILD)/eco.odb FORCE
 $(BUILD)/eco_final.gds: $(BUILD)/eco_final.odb FORCE
 	$(call stage,eco_stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/eco_final.def $@)
 
-# The ECO's own checks: clock report with its constraints, scan shift through its netlist, scan enable and SLVT
-# share. The floorplan check is the base's, whose event pins lie on the north edge, so it does not apply.
-signoff-eco: $(BUILD)/eco_final.gds
-	status=0; \
-	$(MAKE) --no-print-directory views-eco || status=1; \
-	signoff run signoff/seg_eco.toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE) || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_INPUT=$(BUILD)/eco_final.odb CLOCK_FUNC_SDC=constraints/seg_eco_func.sdc \
-	  CLOCK_REPORTS=$(BUILD)/eco/reports || status=1; \
-	tb/scan_shift.sh $(BUILD)/eco_final.v || status=1; \
+# The ECO's own checks: its views, the clock report with its constraints, the flow's registers, scan shift through
+# its netlist, the floorplan and scan check against the ECO's pin sides, its failing run against the base's,
+# scan enable and SLVT share. Each runs, and any failure fails the target.
+.PHONY: eco-checks floorplan-test
+eco-checks: $(BUILD)/eco_final.gds
+	@status=0; \
+	$(MEASURE) views_eco -- $(MAKE) --no-print-directory views-eco || status=1; \
+	$(MEASURE) eco_clock_report -- $(MAKE) --no-print-directory clock-report CLOCK_INPUT=$(BUILD)/eco_final.odb \
+	  CLOCK_FUNC_SDC=constraints/seg_eco_func.sdc CLOCK_REPORTS=$(BUILD)/eco/reports || status=1; \
+	$(MEASURE) eco_flow_clocks -- $(MAKE) --no-print-directory flow-clocks FLOW_INPUT=$(BUILD)/eco_final.odb \
+	  FLOW_SDC=constraints/seg_eco_func.sdc FLOW_REPORTS=$(BUILD)/eco/reports || status=1; \
+	$(MEASURE) eco_scan_shift -- tb/scan_shift.sh $(BUILD)/eco_final.v || status=1; \
+	$(MEASURE) eco_floorplan -- $(MAKE) --no-print-directory check-floorplan PLACED=$(BUILD)/eco_final.odb REVISION=eco || status=1; \
+	$(MEASURE) floorplan_test -- $(MAKE) --no-print-directory floorplan-test || status=1; \
 	openroad -no_init -exit -python flow/vt_mix.py $(BUILD)/eco_final.odb 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/eco/reports/vt_mix.txt; \
 	grep -qx 'VT MIX PASS' $(BUILD)/eco/reports/vt_mix.txt || status=1; \
 	openroad -python -no_init -exit flow/check_scan_enable.py $(BUILD)/eco_final.odb 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/eco/reports/scan_enable.txt; \
 	grep -qx 'SCAN ENABLE PASS' $(BUILD)/eco/reports/scan_enable.txt || status=1; \
-	exit $$status
+	echo "eco-checks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# The ECO revision alone: its own checks, then its sign-off run
+.PHONY: signoff-eco
+signoff-eco: eco-checks
+	signoff run signoff/seg_eco.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) $(RELEASE)
+
+# The floorplan check on the ECO layout held to the base's pin sides must fail, and only on the event link ports.
+floorplan-test: $(BUILD)/eco_final.odb
+	@mkdir -p $(BUILD)/eco/reports; \
+	if $(MAKE) --no-print-directory check-floorplan PLACED=$< REVISION=base > $(BUILD)/eco/reports/floorplan_test.txt 2>&1; then \
+	  echo "floorplan-test: FAIL, the ECO layout passed against the base's pin sides"; exit 1; fi; \
+	failed=$$(grep -c '^FAIL' $(BUILD)/eco/reports/floorplan_test.txt || true); \
+	others=$$(grep '^FAIL' $(BUILD)/eco/reports/floorplan_test.txt | grep -vc '^FAIL port ev_' || true); \
+	echo "floorplan-test: the ECO layout against the base's pin sides failed $$failed checks, $$others of them not on an event link port"; \
+	test "$$failed" -gt 0 -a "$$others" -eq 0 && echo "FLOORPLAN TEST PASS"
 
 # The project's own checks of the targets that sign-off does not measure
-.PHONY: own-checks final-floorplan vt-mix
+.PHONY: own-checks final-floorplan vt-mix clock-report-test
 own-checks:
-	@status=0; for check in clock-report scan-shift xcheck final-floorplan scan-enable vt-mix; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	@status=0; for check in clock-report clock-report-test flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix; do \
+	  $(MEASURE) $$check -- $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
 
 # The functional constraints cut scan_in and scan_out on the claim that scan_en alone drives every test enable.
@@ -290,10 +335,35 @@ clock-report: $(CLOCK_INPUT)
 	@mkdir -p $(CLOCK_REPORTS); status=0; for corner in slow fast; do for mode in func shift; do \
 	  sdc=$$([ $$mode = func ] && echo $(CLOCK_FUNC_SDC) || echo constraints/seg_shift.sdc); \
 	  SEG_INPUT=$< SEG_CORNER=$$corner SEG_MODE=$$mode SEG_SDC=$$sdc \
-	    openroad -threads $(BACKEND_CORES) -no_init -exit flow/clock_report.tcl 2>&1 \
+	    openroad -threads $(CHECK_CORES) -no_init -exit flow/clock_report.tcl 2>&1 \
 	    | grep -v '^\[INFO' | tee $(CLOCK_REPORTS)/clock_$${corner}_$$mode.txt || true; \
 	  grep -qx 'CLOCK REPORT PASS' $(CLOCK_REPORTS)/clock_$${corner}_$$mode.txt || status=1; \
 	done; done; exit $$status
+
+# The clock report must fail on release 1.0's shift constraints, which held scan_en at 1 on the port: the clock
+# gates' test enables then passed no edge in the timer and left 11,361 register clock pins without an arrival.
+clock-report-test: $(CLOCK_INPUT)
+	@mkdir -p $(CLOCK_REPORTS); \
+	SEG_INPUT=$< SEG_CORNER=slow SEG_MODE=shift SEG_SDC=tests/seg_shift_release_1_0.sdc \
+	  openroad -threads $(CHECK_CORES) -no_init -exit flow/clock_report.tcl 2>&1 \
+	  | grep -v '^\[INFO' > $(CLOCK_REPORTS)/clock_report_test.txt || true; \
+	grep '^FAIL: .* register clock pins have no clock arrival' $(CLOCK_REPORTS)/clock_report_test.txt \
+	  && grep -qx 'CLOCK REPORT FAIL' $(CLOCK_REPORTS)/clock_report_test.txt && echo "CLOCK REPORT TEST PASS"
+
+# Registers as the flow's stages see them: every register clock pin has an arrival under the functional
+# constraints as read_constraints reads them, and the same constraints with scan_en held at 1 stop read_constraints.
+FLOW_INPUT ?= $(BUILD)/final.odb
+FLOW_SDC ?= constraints/seg_func.sdc
+FLOW_REPORTS ?= $(BUILD)/reports
+.PHONY: flow-clocks
+flow-clocks: $(FLOW_INPUT)
+	@mkdir -p $(FLOW_REPORTS) $(BUILD)/tests; held=$(BUILD)/tests/$(basename $(notdir $(FLOW_SDC)))_scan_held.sdc; \
+	printf '%s\n' "source $(FLOW_SDC)" "set_case_analysis 1 [get_ports scan_en]" > $$held; \
+	SEG_INPUT=$< SEG_FLOW_SDC=$(FLOW_SDC) openroad -no_init -exit tests/flow_clocks.tcl 2>&1 | grep -v '^\[INFO' \
+	  | tee $(FLOW_REPORTS)/flow_clocks.txt | tail -2; \
+	SEG_INPUT=$< SEG_FLOW_SDC=$$held SEG_EXPECT_STOP=1 openroad -no_init -exit tests/flow_clocks.tcl 2>&1 | grep -v '^\[INFO' \
+	  | tee $(FLOW_REPORTS)/flow_clocks_test.txt | tail -2 | cut -c1-300; \
+	grep -qx 'FLOW CLOCKS PASS' $(FLOW_REPORTS)/flow_clocks.txt && grep -qx 'FLOW CLOCKS TEST PASS' $(FLOW_REPORTS)/flow_clocks_test.txt
 
 scan-shift:
 	tb/scan_shift.sh
@@ -319,8 +389,9 @@ supply-model-check: $(BUILD)/power.odb
 	diff -u signoff/seg_supply.toml $(BUILD)/seg_supply.toml || { echo "signoff/seg_supply.toml is out of date: make supply-model"; exit 1; }
 
 PLACED ?= $(BUILD)/place.odb
+REVISION ?= base
 check-floorplan:
-	$(OPENROAD) -python flow/check_floorplan.py $(PLACED)
+	$(OPENROAD) -python flow/check_floorplan.py $(PLACED) $(REVISION)
 
 FORCE:
 

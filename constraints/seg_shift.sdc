@@ -9,8 +9,10 @@ set_clock_uncertainty -setup 120 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks link_clk]
 
 # Shift
-# Every scan flop takes its scan input in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input in this mode, so the select is held at 1 on the scan flops' own SE pins.
+# The port itself stays free: it also drives the test enable of every clock gate, and a gate whose test enable is
+# held at 1 passes no clock edge in the timer, which would leave the registers behind it without a clock.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 source constraints/seg_common.sdc
 source /opt/signoff/sdc.tcl
@@ -30,6 +32,12 @@ set_output_delay {*}$link -max 4000 $link_outputs
 set_output_delay {*}$link -min 0 $link_outputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# Scan enable
+# The clock gates' test enables are data: the tester raises scan_en for shift and drops it for capture with the
+# core clock running, and each gate's latch samples it. It has the core inputs' budget.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Reset pins
 # Both are asynchronous here too. The delay names each pin's own clock, and the synchroniser bound replaces the cycle.

@@ -1,6 +1,9 @@
 """Floorplan and scan targets, held against a placed database and the flow's settings.
 
-Run inside OpenROAD: openroad -python -no_init -exit flow/check_floorplan.py PLACED.odb
+Run inside OpenROAD: openroad -python -no_init -exit flow/check_floorplan.py PLACED.odb [REVISION]
+
+REVISION is base (the default) or eco. The ECO revision moves the event link from the east half of the north
+edge to the north half of the east edge; every other target is the same for both.
 """
 import pathlib
 import re
@@ -61,7 +64,13 @@ def rect(box):
 
 
 database = sys.argv[1] if len(sys.argv) > 1 else "build/seg/place.odb"
+revision = sys.argv[2] if len(sys.argv) > 2 else "base"
+if revision not in ("base", "eco"):
+    print(f"check_floorplan: unknown revision {revision}")
+    sys.exit(2)
+print(f"check_floorplan: {database} against the {revision} revision's targets")
 flow = settings("flow/settings.tcl")
+# Both revisions' sign-off configurations include the base limits, which hold the routing layers.
 limits = tomllib.loads(pathlib.Path("signoff/seg.limits.toml").read_text())
 
 db = odb.dbDatabase.create()
@@ -189,7 +198,9 @@ band_bottom = max(m.getBBox().yMax() for m in macros if m.getBBox().yMax() < mid
 band_top = min(m.getBBox().yMin() for m in macros if m.getBBox().yMin() > middle)
 sides = [
     (r"in_.*|link_clk|link_rst_n", "south, centre", lambda edge, x, y: edge == "south" and abs(x - die.xCenter()) <= die.dx() / 4),
-    (r"ev_.*", "north, east half", lambda edge, x, y: edge == "north" and x >= die.xCenter()),
+    (r"ev_.*", "north, east half", lambda edge, x, y: edge == "north" and x >= die.xCenter())
+    if revision == "base" else
+    (r"ev_.*", "east, north half", lambda edge, x, y: edge == "east" and y >= die.yCenter()),
     (r"clk|rst_n", "west, middle band", lambda edge, x, y: edge == "west" and band_bottom <= y <= band_top),
     (r"scan_.*", "west", lambda edge, x, y: edge == "west"),
 ]

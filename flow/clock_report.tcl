@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set insertion_limit 350.0
 
 # Extraction alone leaves the timer without parasitics, so they go through a SPEF file.
-set spef [file rootname $::env(SEG_INPUT)]_clock_report_$corner.spef
+set spef [file rootname $::env(SEG_INPUT)]_clock_report_${corner}_[pid].spef
 extract_parasitics -ext_model_file $::env(SEG_PLATFORM)/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
@@ -37,18 +37,19 @@ foreach sdc $sdc_files {
   close $handle
 }
 
-# Register and macro clock pins by clock, with the late arrival of the rising edge
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in shift mode the gated
-# registers have no arrival. They are counted apart.
+# Register and macro clock pins by clock, with the late arrival of the rising edge. Every one must have a clock
+# and an arrival in every mode: a pin without either is a register that the mode leaves untimed, and fails.
 set latencies {}
-set untimed 0
-foreach pin [all_registers -clock_pins] {
-  foreach clock [get_property $pin clocks] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {abs($arrival) > 1e9} {
-      incr untimed
-      continue
-    }
+set untimed {}
+set register_pins [all_registers -clock_pins]
+foreach pin $register_pins {
+  set clocks [get_property $pin clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![llength $clocks] || abs($arrival) > 1e9} {
+    lappend untimed [get_full_name $pin]
+    continue
+  }
+  foreach clock $clocks {
     dict set latencies [get_name $clock] [get_full_name $pin] $arrival
   }
 }
@@ -75,8 +76,11 @@ set port_pins [port_registers]
 
 set failures 0
 puts "Clocks at the $corner corner in $mode mode (ps)"
-if {$untimed} {
-  puts "$untimed register clock pins have no arrival behind a clock gate and are left out"
+puts [format "%d of %d register clock pins have a clock arrival" \
+  [expr {[llength $register_pins] - [llength $untimed]}] [llength $register_pins]]
+if {[llength $untimed]} {
+  puts "FAIL: [llength $untimed] register clock pins have no clock arrival in $mode mode, such as [lrange [lsort $untimed] 0 4]"
+  incr failures
 }
 puts [format "%-10s %8s %8s %8s %8s %8s %8s %8s" clock sinks min mean max "port regs" "port min" "port max"]
 foreach clock {clk link_clk} {
