@@ -244,7 +244,8 @@ signoff: $(BUILD)/final.gds
 	$(MEASURE) signoff_eco -- signoff run signoff/seg_eco.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) $(RELEASE) || status=1; \
 	kill $$machine; wait $$machine || true; \
 	echo "signoff: each step's wall time and peak resident memory of its process tree ($(MEMORY))"; \
-	{ printf 'step\twall_s\tpeak_GB\tlargest_process_GB\tsamples\n'; cat $(MEMORY); } | column -t -s "$$(printf '\t')"; \
+	awk -F'\t' 'BEGIN {printf "%-20s %8s %8s %12s\n", "step", "wall s", "peak GB", "largest GB"} \
+	  {printf "%-20s %8s %8s %12s\n", $$1, $$2, $$3, $$4}' $(MEMORY); \
 	exit $$status
 
 # The ECO revision on the base's final layout: the event link on the east edge at 555 ps, its own sign-off
