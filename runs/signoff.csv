@@ -11,7 +11,7 @@ seg,period_ns,1.111
 seg,power_mw,113.984
 seg,setup_slack_ns,0.001465
 seg,synth_cells,66019
-seg,timed_endpoints,61264
+seg,timed_endpoints,61298
 seg,wire_length_um,461180
 seg_eco,bench_burst_cycles,68
 seg_eco,cell_area_um2,11327.6
@@ -26,5 +26,5 @@ seg_eco,period_ns,1.111
 seg_eco,power_mw,114.008
 seg_eco,setup_slack_ns,0.001506
 seg_eco,synth_cells,66019
-seg_eco,timed_endpoints,61264
+seg_eco,timed_endpoints,61298
 seg_eco,wire_length_um,468253
