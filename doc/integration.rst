@@ -91,7 +91,15 @@ chain 0 and chains 1 to 7 all do.
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 100 MHz from
 their pins. The tester must give ``scan_in`` 4.0 ns after the clock edge at
 most and may sample ``scan_out`` 4.0 ns before the next edge (the ``shift``
-constraints). In ``func`` mode ``scan_en`` must be held at 0; the functional
+constraints). ``scan_en`` also drives the test enable of every clock gate,
+whose latch samples it, so it has the same budget against ``clk``: it must
+change no later than 4.0 ns after a ``clk`` edge. The ``shift`` constraints
+hold the select at 1 on the scan flops' own SE pins rather than on the port,
+and the block's ``shift`` view (``seg_top_shift.sdc``) carries those 14,760
+pin cases. A parent that holds ``scan_en`` itself at 1 by case analysis leaves
+the registers behind the 34 clock gates without a clock in OpenSTA, since a
+gate whose test enable is held at 1 passes no edge there; it should hold the
+scan flops' select pins instead, as the view does. In ``func`` mode ``scan_en`` must be held at 0; the functional
 constraints then time neither ``scan_in`` nor ``scan_out``. Both resets stay
 high through shift and capture (Budgerigar-SEG specification, section Test).
 The ECO revision changes no scan connection: it adds buffers on the event

@@ -344,8 +344,10 @@ clock          func period  shift period    uncertainty (setup / hold)
 =============  ===========  ==============  ================================
 
 The clocks are asynchronous. SDC clock names equal the port names in both
-modes. The ``shift`` mode holds ``scan_en`` at 1 and runs both clocks at
-100 MHz from their own ports.
+modes. In the ``shift`` mode ``scan_en`` is 1 and both clocks run at
+100 MHz from their own ports. Its constraints hold the scan flops' select at 1
+on the flops' own pins and time ``scan_en`` as a core input into the clock
+gates' test enables, so that every register is clocked in both modes.
 
 Each reset port goes through a two-flop synchroniser of its own clock. All
 flops have synchronous resets, since ASAP7 scan flops have no asynchronous

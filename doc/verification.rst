@@ -113,6 +113,53 @@ found 14,772 test enables (14,760 scan flops and 12 clock gates).
 ``tests/scan_enable_bad.py``, run with it, breaks one connection at a time in
 six ways and requires the check to fail on each.
 
+Scan shift timing
+-----------------
+
+Release 1.0's ``shift`` constraints held ``scan_en`` at 1 on the port. The
+value reached the test enable of all 34 clock gates as well as the scan
+flops' select, and an OpenSTA session passes no clock edge through a clock
+gate whose test enable is held at 1. In such a session 11,361 of the 14,777
+register clock pins (14,760 scan flops and 17 SRAMs) had no clock arrival in
+shift mode, and no setup or hold check was made at their SI pins. The
+project's clock report counted those pins apart and passed. Since release
+1.0.1 the constraints hold the select at 1 on the scan flops' own SE pins,
+leave ``scan_en`` free and time it as a core input into the gates' test
+enables, and the clock report fails on any register clock pin without an
+arrival (``make clock-report-test`` shows it failing on release 1.0's
+constraints, kept as ``tests/seg_shift_release_1_0.sdc``, with 11,361 pins
+named).
+
+What release 1.0's shift sign-off covered was read from run 08's sign-off
+reports (``timing/shift/CORNER/sta.tsv``, the rows of slack by endpoint).
+Sign-off's own timing session propagates the clock through a gate whose test
+enable is held, so it reported setup and hold slack at all 14,760 SI pins at
+SS, TT and FF, and its clock check counted 14,777 clock pins in shift mode.
+What it did not time was the 34 clock gates' test-enable pins, which were held
+constant: 61,261 endpoint rows a corner, against 61,329 with the corrected
+constraints, the 68 more being the setup and hold checks at those pins. The
+flow was not affected: its stages read only the functional constraints, with
+``scan_en`` free and every register clocked, so hold repair saw every shift
+path (``make flow-clocks`` counts 14,777 of 14,777 clock pins with an arrival
+there, and shows ``read_constraints`` stopping when the enable is held at 1).
+The layout therefore did not change, and run 09 rebuilt it unchanged.
+
+Shift-mode slack of the base revision in run 09 (sign-off's figures; the
+worst path of each kind, from the reports named above):
+
+======  ============  ============  ============  ============  =================
+corner  setup         hold          hold into SI  setup into    hold into the
+        (worst)       (worst)                     SI            gates' SE
+======  ============  ============  ============  ============  =================
+SS      +480.6 ps     +20.5 ps      +20.5 ps      +5,577 ps     +407.9 ps
+TT      +622.9 ps     +13.4 ps      +13.4 ps      +5,649 ps     +309.4 ps
+FF      +699.7 ps     +4.0 ps       +4.3 ps       +5,689 ps     +247.6 ps
+======  ============  ============  ============  ============  =================
+
+The worst shift setup path starts at ``rst_n`` (the synchroniser bound), and
+the worst shift hold at FF ends at a D pin, whose checks sign-off keeps in
+shift mode too (the same path as the functional mode's worst hold at FF).
+
 Sign-off's checks of the bench
 ------------------------------
 

@@ -17,6 +17,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 06   3bf51af  routing    5            +12.7   0      -3.2   0         39 (*)     --
 07   df8b71d  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
 08   6af9c1b  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
+09   10aec7a  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -31,8 +32,10 @@ repair stage on at c827095; its hold figure is sign-off's functional one at FF
 tree, repair and scan. Run 07 continued run 06's checkout from the clock-tree
 stage (Run 07 record). Run 08 is one clean ``make signoff`` of both
 revisions from a fresh checkout of 6af9c1b, and the design of release 1.0
-(Run 08 record). ``signoff.csv`` holds run 08's figures of both revisions
-(``seg`` and ``seg_eco``), written by ``signoff run --record``.
+(Run 08 record). Run 09 is the same from 10aec7a, unattended, with every
+register timed in shift mode, and the design of release 1.0.1; its layouts
+equal run 08's (Run 09 record). ``signoff.csv`` holds run 09's figures of both
+revisions (``seg`` and ``seg_eco``), written by ``signoff run --record``.
 
 Run 06's figures are the flow's own at global route, with the flow's extra
 30 ps of hold uncertainty at the SRAM clock pins, and its DRC count is the
@@ -47,10 +50,11 @@ run  commit   stage                        base        SS setup  FF hold    chan
 01   c827095  first timing, no repair      run 05      +148.4    +74.2      --
 02   6af9c1b  routed, sign-off unrecorded  run 07      +137.2    +46.7      139
 08   6af9c1b  routed, signed off (run 08)  run 08      +137.2    +46.7      139
+09   10aec7a  routed, signed off (run 09)  run 09      +137.2    +46.7      139
 ===  =======  ===========================  ==========  ========  =========  =======
 
 Event link slacks are the worst of its 260 paths, the ECO stage's own timing:
 global route for run 01, extracted wires after the incremental route for runs
-02 and 08 (ECO run 01 and 02 records, Run 08 record).
+02, 08 and 09 (ECO run 01 and 02 records, Run 08 and Run 09 records).
 
-RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 08 use it.
+RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 09 use it.
