@@ -43,9 +43,9 @@ What changed from release 1.0, and why (Run 09 record):
   scan flops' own SE pins, and `scan_en` is timed into the gates' test
   enables as a core input. Sign-off's own timing had already timed every SI
   pin in release 1.0; the 34 test-enable pins are newly timed.
-- The clock report failed on no such pin; it now fails on any register clock
-  pin without an arrival, and a test shows it failing on release 1.0's
-  constraints.
+- The clock report counted such pins apart and passed. It now fails on any
+  register clock pin without an arrival, and a test shows it failing on
+  release 1.0's constraints.
 - The floorplan and scan check runs on both final layouts, each against its
   own pin sides, with a failing run of the ECO layout against the base's.
 - `make signoff` needed pauses from outside to fit in 48 GB. It now runs in
@@ -67,8 +67,9 @@ message, and CI runs coverage.
 ## Targets
 
 Figures of both revisions are run 09's (commit 10aec7a); runs 07 and 08 gave
-the same for the base, and ECO run 02 and run 08 for the ECO. Sign-off's figures are at 5% OCV on
-extracted parasitics; insertion delays come from the project's clock report.
+the same for the base, and ECO run 02 and run 08 for the ECO. Sign-off's
+figures are at 5% OCV on extracted parasitics; insertion delays come from the
+project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
