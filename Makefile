@@ -95,7 +95,11 @@ place: $(BUILD)/place.odb $(BUILD)/reports/place_cells.png
 $(BUILD)/global_place.odb: $(BUILD)/power.odb FORCE
 	$(call openroad_stage,global_place,$(CONSTRAINTS))
 
-$(BUILD)/place.odb: $(BUILD)/global_place.odb FORCE
+# Spare cells for metal-only fixes, placed before legalisation
+$(BUILD)/spares.odb: $(BUILD)/global_place.odb FORCE
+	$(call openroad_stage,spares,flow/clock_plan.tcl $(CONSTRAINTS))
+
+$(BUILD)/place.odb: $(BUILD)/spares.odb FORCE
 	$(call openroad_stage,place,$(CONSTRAINTS))
 
 $(BUILD)/reports/place_cells.png: $(BUILD)/place.odb FORCE
@@ -125,7 +129,7 @@ $(BUILD)/stitch.odb: $(BUILD)/place.odb FORCE
 	$(call openroad_stage,stitch,$(CONSTRAINTS))
 
 $(BUILD)/cts.odb: $(BUILD)/stitch.odb FORCE
-	$(call backend_stage,cts,$(CONSTRAINTS))
+	$(call backend_stage,cts,flow/clock_plan.tcl $(CONSTRAINTS))
 
 # Routing, fill and the layout
 route: $(BUILD)/route.odb
@@ -267,15 +271,19 @@ $(BUILD)/eco_final.odb: $(BUILD)/eco.odb FORCE
 $(BUILD)/eco_final.gds: $(BUILD)/eco_final.odb FORCE
 	$(call stage,eco_stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/eco_final.def $@)
 
-# The ECO's own checks: its views, the clock report with its constraints, the flow's registers, scan shift through
-# its netlist, the floorplan and scan check against the ECO's pin sides, its failing run against the base's,
-# scan enable and SLVT share. Each runs, and any failure fails the target.
+# The ECO's own checks: its views, the clock report with its constraints, the spare cells, the flow's registers,
+# scan shift through its netlist, the floorplan and scan check against the ECO's pin sides, its failing run against
+# the base's, scan enable and SLVT share. Each runs, and any failure fails the target.
 .PHONY: eco-checks floorplan-test
 eco-checks: $(BUILD)/eco_final.gds
 	@status=0; \
 	$(MEASURE) views_eco -- $(MAKE) --no-print-directory views-eco || status=1; \
 	$(MEASURE) eco_clock_report -- $(MAKE) --no-print-directory clock-report CLOCK_INPUT=$(BUILD)/eco_final.odb \
 	  CLOCK_FUNC_SDC=constraints/seg_eco_func.sdc CLOCK_REPORTS=$(BUILD)/eco/reports || status=1; \
+	$(MEASURE) eco_spares -- $(MAKE) --no-print-directory spares SPARES_INPUT=$(BUILD)/eco_final.odb \
+	  SPARES_REPORTS=$(BUILD)/eco/reports || status=1; \
+	$(MEASURE) eco_spares_test -- $(MAKE) --no-print-directory spares-test SPARES_INPUT=$(BUILD)/eco_final.odb \
+	  SPARES_REPORTS=$(BUILD)/eco/reports || status=1; \
 	$(MEASURE) eco_flow_clocks -- $(MAKE) --no-print-directory flow-clocks FLOW_INPUT=$(BUILD)/eco_final.odb \
 	  FLOW_SDC=constraints/seg_eco_func.sdc FLOW_REPORTS=$(BUILD)/eco/reports || status=1; \
 	$(MEASURE) eco_scan_shift -- tb/scan_shift.sh $(BUILD)/eco_final.v || status=1; \
@@ -305,7 +313,7 @@ floorplan-test: $(BUILD)/eco_final.odb
 # The project's own checks of the targets that sign-off does not measure
 .PHONY: own-checks final-floorplan vt-mix clock-report-test
 own-checks:
-	@status=0; for check in clock-report clock-report-test flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix; do \
+	@status=0; for check in clock-report clock-report-test spares spares-test spares-stages flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix; do \
 	  $(MEASURE) $$check -- $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -350,6 +358,49 @@ clock-report-test: $(CLOCK_INPUT)
 	  | grep -v '^\[INFO' > $(CLOCK_REPORTS)/clock_report_test.txt || true; \
 	grep '^FAIL: .* register clock pins have no clock arrival' $(CLOCK_REPORTS)/clock_report_test.txt \
 	  && grep -qx 'CLOCK REPORT FAIL' $(CLOCK_REPORTS)/clock_report_test.txt && echo "CLOCK REPORT TEST PASS"
+
+# Spare cells against the specification's figures: clusters and their mix, ties, keep flags, spare registers on the
+# tree and the chains, and the largest distance from a row to a cluster. The report's last line decides.
+# SPARES_INPUT and SPARES_REPORTS name another revision's, and an existing database is taken as it is.
+SPARES_INPUT ?= $(BUILD)/final.odb
+SPARES_REPORTS ?= $(BUILD)/reports
+SPARES_CHECK := openroad -threads $(CHECK_CORES) -no_init -exit flow/check_spares.tcl 2>&1 | grep -v '^\[INFO'
+.PHONY: spares spares-test spares-stages
+spares: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
+	@mkdir -p $(SPARES_REPORTS); \
+	SEG_INPUT=$(SPARES_INPUT) $(SPARES_CHECK) | tee $(SPARES_REPORTS)/spares_check.txt || true; \
+	test "$$(tail -1 $(SPARES_REPORTS)/spares_check.txt)" = "SPARE CHECK PASS"
+
+# With one whole cluster removed in the session, the check must fail and name that cluster as missing.
+SPARES_DROP ?= spare_c010
+spares-test: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
+	@mkdir -p $(SPARES_REPORTS); \
+	SEG_INPUT=$(SPARES_INPUT) SEG_SPARE_DROP=$(SPARES_DROP) $(SPARES_CHECK) > $(SPARES_REPORTS)/spares_test.txt || true; \
+	grep '^Removed cluster $(SPARES_DROP): ' $(SPARES_REPORTS)/spares_test.txt \
+	  && grep '^FAIL: cluster $(SPARES_DROP) is missing' $(SPARES_REPORTS)/spares_test.txt \
+	  && test "$$(tail -1 $(SPARES_REPORTS)/spares_test.txt)" = "SPARE CHECK FAIL" && echo "SPARE CHECK TEST PASS"
+
+# Clusters and keep flags on every saved stage database from the spares stage on, with the spare count and the
+# checksum of the spares' masters and places of each against the first. Chains and the tree are left out, since the
+# early stages have neither.
+SPARES_STAGES := spares place stitch cts global_route route route_repair route_buffer final
+SPARES_FOLDER ?= $(BUILD)
+spares-stages:
+	@mkdir -p $(SPARES_REPORTS); summary=$(SPARES_REPORTS)/spares_stages.txt; : > $$summary; status=0; first=; first_places=; \
+	for stage in $(SPARES_STAGES); do \
+	  database=$(SPARES_FOLDER)/$$stage.odb; report=$(SPARES_REPORTS)/spares_stage_$$stage.txt; \
+	  test -f $$database || continue; \
+	  SEG_INPUT=$$database SEG_SPARE_SCOPE=keep $(SPARES_CHECK) > $$report || true; \
+	  kept=$$(grep -m1 '^Kept: ' $$report || echo "Kept: no count, the check did not run"); \
+	  cells=$$(echo "$$kept" | awk '{print $$2}'); first=$${first:-$$cells}; verdict=$$(tail -1 $$report); \
+	  places=$$(echo "$$kept" | sed -n 's/.*, places \([0-9a-f]*\)$$/\1/p'); first_places=$${first_places:-$$places}; \
+	  if [ "$$cells" != "$$first" ]; then verdict="SPARE CHECK FAIL, $$first cells at the first stage"; fi; \
+	  if [ "$$places" != "$$first_places" ]; then verdict="SPARE CHECK FAIL, spares changed or moved since the first stage"; fi; \
+	  [ "$$verdict" = "SPARE CHECK PASS" ] || status=1; \
+	  printf '%-13s %s, %s\n' $$stage "$${kept#Kept: }" "$$verdict" | tee -a $$summary; \
+	done; \
+	test -s $$summary || { echo "No stage database in $(SPARES_FOLDER)" | tee -a $$summary; status=1; }; \
+	echo "SPARES STAGES $$([ $$status = 0 ] && echo PASS || echo FAIL)" | tee -a $$summary; exit $$status
 
 # Registers as the flow's stages see them: every register clock pin has an arrival under the functional
 # constraints as read_constraints reads them, and the same constraints with scan_en held at 1 stop read_constraints.

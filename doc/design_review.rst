@@ -120,3 +120,117 @@ are named by their plusargs (Budgerigar-SEG verification, Testbench runs).
        a burst takes its first sample as the baseline and holds each
        t-statistic at 0 until its windows hold only received samples.
      - ``case=limits`` and every well's first burst in ``case=workload``.
+
+Spare cells
+-----------
+
+The spare-cell plan of release 1.1 (Budgerigar-SEG specification, Spare
+cells, and the tap split in Clock tree) was reviewed from the specification
+alone, before the flow stage was run to the end, by working three cases
+through it: a spare register joining the rescale loop, a spare gate on a port
+path, and a cluster on a chain's longest leg. The figures of the review were
+worked by hand from the specification; nothing was timed or simulated for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare register inside the two-cycle rescale recurrence makes the loop
+       three cycles long: two records of one well two samples apart then take
+       a stale shift and scale, and a new per-well bit has no slot in the
+       context swap.
+     - high
+     - The rescale recurrence and per-well state take no spare register; a
+       fix there is combinational within its two stages.
+     - Written in the specification. No rehearsal fix was made in release
+       1.1 (open).
+   * - S2
+     - The derivation covered one gate and read 72 ps at 30 um where its own
+       method gives 76 ps; an enabled register (multiplexer and reset gate on
+       D, clock from a balanced leaf) was not covered.
+     - high
+     - Figures corrected (76 ps a gate at 30 um, about 130 ps for an enabled
+       register), and the endpoints under about 80 ps named as unable to take
+       a gate at 30 um.
+     - Written in the specification. Rehearsal fixes timed on extracted
+       parasitics were not made in release 1.1 (open).
+   * - S3
+     - A fix on ``ev_data`` puts a gate after a register whose output must be
+       driven straight from it, inside the 555 ps event link budget.
+     - medium
+     - An ``ev_`` fix goes ahead of the registers' D or on ``ev_ready``.
+     - Written in the specification; the spare check's distance covers every
+       row point, the ECO revision's port buffers included.
+   * - S4
+     - Every spare register was on ``clk``, so the link domain had none, and a
+       cluster in the south margin offered a core register beside link-domain
+       logic.
+     - high
+     - A cluster's registers take the clock of the register nearest to it;
+       the stitcher chains each clock domain on its own, so link-domain spares
+       join the link chain.
+     - The spares report of the flow stage (clusters by clock), the spare
+       check (clocked from a leaf, on a chain), sign-off's crossings check and
+       the scan shift simulation through every chain.
+   * - S5
+     - With QN only, D = data AND reset_n resets QN to 1 and inverts the data,
+       and a hold multiplexer fed back from QN inverts the held value; one
+       AO22 per cluster left the second register without a multiplexer.
+     - medium
+     - Recipe D = NAND2(AO22(en, data, en_n, QN), reset_n), QN = flag; a
+       second AO22x1 in every cluster.
+     - The spare check counts the mix. The recipe was not simulated in
+       release 1.1 (open).
+   * - S6
+     - The count, area, chain and clock-power figures disagreed with each
+       other and with the grid (at least 130 clusters, not 78).
+     - medium
+     - The specification gives the rule and the run record the count, area
+       share and longest chain of the layout built.
+     - Run record of release 1.1; the spare check against its minimum count.
+   * - S7
+     - Slack at SS has no meaning after global placement, and the distance
+       did not say how macros count.
+     - medium
+     - The keep-off uses the estimate after global placement; the distance is
+       straight-line in x plus y from row points, and each channel's squares
+       get their own clusters.
+     - The spare check's largest distance on both final layouts.
+   * - S8
+     - "Every input tied, every cluster complete" fails at the first metal
+       fix, and the ECO revision's use of spares was not stated.
+     - medium
+     - No revision of release 1.1 uses a spare; the check counts used spares
+       and requires none. A fix revision lists the spares it uses.
+     - The spare check on both revisions. A list of used spares for a fix
+       revision is not built yet (open).
+   * - S9
+     - The dont-use list that keeps spare registers from resizing bars every
+       register from upsizing, the ECO's event-link registers included.
+     - medium
+     - Kept: the list has barred every scan flop since release 1.0, and a
+       dont_touch register would stop the tree builder and the hold repair
+       on scan inputs. The routed-layout Vt repair leaves spares out.
+     - The spare check's masters on every saved stage and both final layouts.
+   * - S10
+     - The tap split did not define free registers, left gate copies over
+       150 registers unsplit, and did not restate the padding.
+     - medium
+     - Free registers defined; padding applies to every tap buffer and gate
+       copy. Gate copies stay unsplit: in run 09 the latest was 326 ps
+       against 349.6 ps at the egress taps.
+     - The clock report at SS on both revisions.
+   * - S11
+     - About 2,000 cells serve no logic function, against the rule that every
+       cell serves the function.
+     - low
+     - The spares serve the function as its means of metal-only repair,
+       which the base revision needs once its layers are ordered; written in
+       the specification.
+     - This table.

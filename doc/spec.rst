@@ -433,6 +433,125 @@ with them, and the event link's paths may gain buffers or other sizes, on at
 most 3% of the cells (Budgerigar-SEG integration notes, section Outline and
 pins).
 
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers are ordered, every fix is made in metal, and a fix can
+only use cells that are already on the die. A fix in this block needs a few
+gates and up to a few registers anywhere in the pipeline, wired from a nearby
+cluster, so the base revision carries clusters of spare cells over the whole
+standard-cell area. They serve the function as its means of repair: the
+flow adds them after global placement (``flow/spares.tcl``), and the RTL
+does not change.
+
+=========================  =====  =============================================
+cell                       count  use in a fix (every cell ``_ASAP7_75t_L``)
+=========================  =====  =============================================
+SDFHx1                     2      register, already clocked and on a chain
+TIELOx1                    1      ties every input of the cluster low
+INVx2                      2      inversion, inverted enable of a multiplexer
+BUFx2                      2      repeater on a fix's longest wire
+NAND2x1, NOR2x1            2, 2   logic; reset of a spare register
+AND2x2                     1      logic; an active-high reset term
+AOI21x1, OAI21x1           1, 1   enable and set/reset terms
+XOR2x1, XNOR2x1            1, 1   parity, compare, counter bits
+AO22x1                     2      2:1 multiplexer, one for each register
+=========================  =====  =============================================
+
+The kit's usable cells have no multiplexer, so AO22x1 with an inverter on the
+select stands in. A cluster is these 18 cells in two abutted rows, about
+4.6 um wide and 2.36 um2 in all. Its tie cell drives about 30 inputs within
+the cluster, some 20 fF against TIELOx1's limit of 46 fF. All cells are LVT,
+the Vt of the block's registers: a metal fix can't change a cell's Vt, and
+LVT sits between the RVT of most logic and the SLVT that counts against the
+35% limit.
+
+*Where clusters stand.* The grid has squares of 25 um from the core's
+south-west corner. Each square that holds standard-cell rows gets one cluster,
+at the free place nearest its middle; a square with no free place gets none.
+A place is free where both rows exist, outside every macro halo, placement
+blockage and fixed cell (taps and row ends), at least 2 um from the clock plan's lines (the trunk along the
+middle of the middle band and the spine up each channel, whose buffers stand
+on them), and at least 2 um from every cell on a path with less than 100 ps
+of setup slack at SS, as estimated after global placement. So clusters stand
+in the pin channels, the middle band, both margins and the egress corner, and
+none in a halo or keep-out. They are placed FIRM, so that no later
+legalisation moves them.
+
+*Derivation of the pitch.* At SS, an LVT NAND2x1 driving a wire on M2 or M3
+(the kit's wire model: 32 ohm and 0.173 fF a micrometre) and one input pin
+takes 17 ps with no wire, 34 ps with 20 um, 43 ps with 30 um and 52 ps with
+40 um, plus 1.5, 3.1 and 5.3 ps of the wire's own delay (the kit's Liberty
+tables at 20 ps input slew; a slower input adds a few ps). A spare gate that
+joins a path at distance d adds the wire to it on the old driver, about
+0.9 ps a micrometre on an x1 driver, and its own delay with the wire back:
+about 55 ps at d = 20 um and 76 ps at d = 30 um. A spare register with an
+enable and a reset puts a multiplexer and a NAND2 in front of its D, about
+130 ps at 30 um, and its clock comes from a leaf that the tree balances within
+40 ps of the others. The block's setup slacks at SS in sign-off of release
+1.0.1 (run 09) are above 160 ps at 99% of its 30,624 endpoints, above 64 ps
+at 99.9%, with a median of 952 ps. So one spare gate at 30 um, or two at
+20 um, fits on 99% of the endpoints, and the largest distance from any point
+of a standard-cell row to the middle of the nearest complete cluster is set at
+30 um (straight-line, in x plus y). A 25 um pitch gives about 25 um where
+every square has its cluster, and the rest allows for a cluster moved off its
+square's middle to clear a keep-out. The few endpoints under about 80 ps
+(0.2%) can't take a spare gate at 30 um: a fix there uses the nearest
+cluster only, or no gate on that path. The 25 um pitch puts 148 clusters
+on this floorplan (2,664 cells, 343 um2), about 3% of the standard-cell
+area: more than the 1 to 2%
+that a coarser grid would take, because a 30 um pitch would leave points
+beyond 30 um wherever a cluster moves off its square's middle. The run that
+builds the layout gives the exact count and share (run record).
+
+*Registers.* A spare register's D is tied low and its select is on
+``scan_en``, like every scan flop. Its clock pin is on the clock of the
+register nearest to the cluster, ahead of the tree: ``link_clk`` for the link
+domain's clusters in the south margin, ``clk`` elsewhere. The tree builder
+then gives it a leaf of the nearest tap, and the stitcher, which chains each
+clock domain on its own, puts it on that domain's chain by place, so both
+exist from the start and a fix rewires only D and QN; the clock tree's cells,
+places and sinks stay as they are. QN stays on the chain when a fix uses it,
+and the chain still shifts through it. The costs: the core chains each take
+their equal share of the core's spare registers and the link chain those of
+its clusters (the run record gives the longest chain); the sinks add a little
+leaf load and no level, so insertion delay changes only by the builder's own
+spread; clock power grows by the spare registers' share of the sinks (about
+2%). The spare cells are untestable by design (inputs tied, outputs open),
+so their stuck-at faults count as untestable, and the spare registers' scan
+cells are tested by the chain flush only.
+
+A spare register has no reset and no clock gate. ASAP7's scan flop gives QN
+only, so a one-bit register ``flag`` with an enable ``en`` and a synchronous
+reset to 0 is wired as D = NAND2(AO22(en, data, en_n, QN), reset_n), with
+en_n from a spare INVx2: QN is then ``flag``, 0 in reset, and holds its value
+without an inverter. ``en`` is the enable of the clock gate of the register's
+group, taken ahead of the gate, and ``reset_n`` the unit's active-low reset,
+taken from the nearest load of the unit's reset net. A cluster has the cells
+for both its registers.
+
+*Where spares can't go.* The rescale recurrence (section Rescale) is two
+cycles long, and its per-well state swaps through the context: a spare
+register inside it would make the loop three cycles long, so a fix there is
+combinational within its two stages. The ``ev_`` outputs are driven straight
+from registers (section Egress), so a fix on them goes ahead of those
+registers' D or on ``ev_ready``, within the port budgets of the integration
+notes.
+
+*Keeping them.* Spare gates, tie cells and tie nets are dont_touch, so no
+repair resizes, buffers or removes them. A dont_touch register would stop the
+tree builder, and the database refuses any change of connection on a
+dont_touch cell, which hold repair needs on the scan inputs; so the spare
+registers are kept otherwise. The flow bars every scan flop from synthesis
+and the resizer (dont-use), as it has since release 1.0, so no repair can
+resize one, and none removes a register. The routed-layout repair, which may
+change a scan flop's Vt, leaves the spare cells out. A check on each
+revision's final layout counts every cluster and its mix, every input tied,
+every spare kept and unused (no revision of release 1.1 uses a spare: the ECO
+revision's change is made on every layer), every spare register clocked from
+a leaf and on a chain, and the largest distance from any row point to a
+complete cluster, against the figures of this section.
+
 Clock tree
 ----------
 
@@ -447,10 +566,17 @@ itself. A BUFx24 at the pin drives a trunk root half-way between the outer
 channels, and the root drives one head buffer under each of the four channels.
 Each head drives the channel's north and south spines and a band buffer. Spine
 buffers stand every 120 um up the channel, and taps every 40 um along it, with
-two rows of taps across the middle band and one row in each margin. Every
-register joins its nearest tap, and a clock gate gets one copy at each tap
-that has its registers (34 gates in all), so no gated register lies far from
-its gate. The trunk and spine nets are routed at double spacing on M4 to
+two rows of taps across the middle band and one row in each margin. Each
+spine buffer drives the next one and a span buffer beside it, and the span
+buffer drives the taps of its 120 um, so that the long spine wire carries one
+load at its far end. Every register joins its nearest tap. The registers of a
+tap that no clock gate drives are its free registers; a tap with more than
+150 gets one tap buffer for each group of about 150, at the group's middle,
+so that the builder needs one level less below it. A clock gate gets one copy
+at each tap that has its registers (34 gates in all), so no gated register
+lies far from its gate; gate copies are not split, since more copies load the
+span nets and made the tree later at the trial's clock tree stage.
+The trunk, spine and span nets are routed at double spacing on M4 to
 M7, at the layers' own width, since the kit allows only the widths of each
 layer's width table. The stock builder draws only the leaves under each tap and gate.
 Finally each tap or gate that comes out early gets buffers of about 25 ps

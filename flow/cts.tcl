@@ -33,45 +33,7 @@ foreach inst [$block getInsts] {
 puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
 
 # Channels and middle band
-# The context SRAMs stand in two tiers. A gap wider than the back gaps between the blocks of a tier, or between the last
-# block and the core edge, is a pin channel, and the channels of both tiers line up into south-north corridors.
-set tiers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getHeight] > [[$block getDieArea] dy] / 4} {
-    dict lappend tiers [[$inst getBBox] yMin] $inst
-  }
-}
-set tier_rows {}
-foreach bottom [lsort -integer [dict keys $tiers]] {
-  set top [[[lindex [dict get $tiers $bottom] 0] getBBox] yMax]
-  set edges {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box yMax] > $bottom && [$box yMin] < $top} {
-      lappend edges [list [$box xMin] [$box xMax]]
-    }
-  }
-  lappend edges [list [$core xMax] [$core xMax]]
-  set channels {}
-  set east [$core xMin]
-  foreach edge [lsort -integer -index 0 $edges] {
-    if {[lindex $edge 0] - $east > 4 * $back_gap * $dbu} {
-      lappend channels [expr {($east + [lindex $edge 0]) / 2.0 / $dbu}]
-    }
-    set east [expr {max($east, [lindex $edge 1])}]
-  }
-  lappend tier_rows [list [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}] $channels]
-}
-lassign $tier_rows south north
-if {[llength $tier_rows] != 2 || [llength [lindex $south 2]] != [llength [lindex $north 2]]} {
-  error "Expected two SRAM tiers with matching channels, found $tier_rows"
-}
-set band_low [lindex $south 1]
-set band_high [lindex $north 0]
-set band_y [expr {($band_low + $band_high) / 2}]
-set columns [lmap south_x [lindex $south 2] north_x [lindex $north 2] {expr {($south_x + $north_x) / 2}}]
-puts [format "Middle band %.1f to %.1f um, channels at %s um" $band_low $band_high [lmap x $columns {format %.1f $x}]]
+source flow/clock_plan.tcl
 
 # Clock sinks
 # Every register and clock gate on clk, with each gate's registers listed under it
@@ -182,7 +144,9 @@ foreach sink $sinks {
 
 # Spines
 # A spine buffer stands at the first tap of every spine pitch along a channel, out to the last tap that has sinks, and
-# each one drives the next spine buffer and the taps of its own span.
+# each one drives the next spine buffer and a span buffer beside it, which drives the taps of its span. The long spine
+# wire then carries one load at its far end: in run 09, with the taps hung on it, the 120 um from the first to the
+# second north spine buffer of the east channel took 76 ps, and the egress corner behind it set the insertion delay.
 set spine_span [expr {max(1, int(round($clock_spine_pitch / $clock_tap_pitch)))}]
 set feeds {}
 set spine_nets {}
@@ -200,9 +164,10 @@ for {set channel 0} {$channel < [llength $columns]} {incr channel} {
       set tap [dict get $spine_taps [list $channel $side $step]]
       if {$step % $spine_span == 0} {
         set feed [clock_buffer clock_spine${channel}_${side}$step $clock_spine_buffer [lindex $tap 0] [lindex $tap 1] $feed]
-        lappend spine_nets $feed
+        set span [clock_buffer clock_span${channel}_${side}$step $clock_spine_buffer [lindex $tap 0] [lindex $tap 1] $feed]
+        lappend spine_nets $feed $span
       }
-      dict set feeds $tap $feed
+      dict set feeds $tap $span
     }
   }
 }
@@ -228,6 +193,22 @@ foreach net [concat [list $port_net $trunk_net] $heads $band_feeds $spine_nets] 
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Splits a list of {item x y ...} into count groups of about equal size by halving along the wider side
+proc location_groups {sinks count} {
+  if {$count == 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set low [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $low / $count}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [location_groups [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
 # Tap buffers and clock gate clones
 # Free registers hang on a tap buffer. A clock gate is a tap of its own: it is fed straight from the spine, and a gate with
 # registers at several taps gets a clone at each of them, with the same enable and test enable. The original keeps the
@@ -249,10 +230,25 @@ foreach tap [dict keys $members] {
       dict lappend groups $gate $iterm
     }
   }
-  if {[llength $free]} {
-    set tap_net [clock_buffer clock_tap$index $clock_tap_buffer [lindex $tap 0] [lindex $tap 1] $feed]
+  # A tap with more free registers than the tap limit gets one tap buffer for each group of about that many, at the
+  # group's middle, so that the builder needs one level less below it. In run 09 the two taps of the egress corner held
+  # 741 registers under three levels of the builder's buffers and set the insertion delay.
+  set count [expr {max(1, ([llength $free] + $clock_tap_sinks - 1) / $clock_tap_sinks)}]
+  foreach group [location_groups [lmap iterm $free {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}] $count] {
+    if {![llength $group]} {
+      continue
+    }
+    set place [list [lindex $tap 0] [lindex $tap 1]]
+    if {$count > 1} {
+      set xs [lmap entry $group {lindex $entry 1}]
+      set ys [lmap entry $group {lindex $entry 2}]
+      set place [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+    }
+    set tap_net [clock_buffer clock_tap$index $clock_tap_buffer {*}$place $feed]
     lappend tap_nets [$tap_net getName]
-    foreach iterm $free {
+    foreach entry $group {
+      set iterm [lindex $entry 0]
       $iterm disconnect
       $iterm connect $tap_net
     }
@@ -322,20 +318,6 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets [[dict get $t
 # Crowded branches
 # Where registers crowd, the builder can hang many leaf buffers on one branch buffer far away (21 at 100 um in the egress,
 # with 390 ps of slew at the slow corner). Such a branch gets a buffer at the middle of each group of about eight loads.
-proc location_groups {sinks count} {
-  if {$count == 1} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set low [expr {$count / 2}]
-  set cut [expr {[llength $sorted] * $low / $count}]
-  return [concat [location_groups [lrange $sorted 0 [expr {$cut - 1}]] $low] \
-    [location_groups [lrange $sorted $cut end] [expr {$count - $low}]]]
-}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -500,7 +482,7 @@ report_clock_skew > $reports/cts_skew_before_repair.txt
 
 # Setup, then hold at the fast corner
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose

@@ -13,7 +13,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

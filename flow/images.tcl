@@ -28,7 +28,19 @@ save_image -area $area -resolution $resolution ${prefix}_signals.png
 gui::set_display_controls "Shape Types/Routing/*" visible false
 save_image -area $area -resolution $resolution ${prefix}_cells.png
 
-foreach picture [list ${prefix}_all.png ${prefix}_signals.png ${prefix}_cells.png] {
+set pictures [list ${prefix}_all.png ${prefix}_signals.png ${prefix}_cells.png]
+
+# Spare cells highlighted on the cells picture, where the layout has them
+set spares [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_*]
+if {[llength $spares]} {
+  foreach name $spares {
+    gui::highlight_inst $name 0
+  }
+  save_image -area $area -resolution $resolution ${prefix}_spares.png
+  lappend pictures ${prefix}_spares.png
+}
+
+foreach picture $pictures {
   if {![file exists $picture]} {
     error "No picture in $picture"
   }

@@ -36,6 +36,10 @@ set swaps {}
 # Every threshold voltage of a cell has the same footprint and pins, so a swap needs no new routing. Hold misses
 # get slower cells on their paths, and slew misses faster drivers, while the routed wires stay as they are.
 proc vt_swap {inst direction} {
+  # Spare cells keep the Vt of the specification's mix.
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if {![regexp {^(.+_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
     return 0
@@ -67,6 +71,43 @@ proc clock_cell {inst} {
     }
   }
   return [string match {*ICG*} [[$inst getMaster] getName]]
+}
+
+# Setup: per round, on each path below the setup target at the slow corner, the data cell with the largest delay that
+# can still be quickened. A metal-only fix needs room on the worst paths, and routing took about 9 ps from the
+# global route's slack in run 09. Hold rounds below see every swap made here.
+set setup_target 12.0
+set quickened_setup 0
+for {set round 0} {$round < 6} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    set cells {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal] && $previous ne ""} {
+        lappend cells [list [expr {$arrival - $previous}] [$iterm getInst]]
+      }
+      set previous $arrival
+    }
+    foreach entry [lsort -real -decreasing -index 0 $cells] {
+      set inst [lindex $entry 1]
+      if {![clock_cell $inst] && ![$inst isDoNotTouch] && [vt_swap $inst faster]} {
+        incr quickened_setup
+        incr changed
+        break
+      }
+    }
+  }
+  puts "setup round $round: [llength $paths] paths, $changed cells quickened"
+  if {!$changed} {
+    break
+  }
 }
 
 # Hold: per round, the data cell nearest the end of each failing path that can still be slowed. The stage's
@@ -116,7 +157,7 @@ foreach line [split $slew_report "\n"] {
     }
   }
 }
-puts "$slowed cells slowed for hold, $quickened drivers quickened for slew"
+puts "$quickened_setup cells quickened for setup, $slowed cells slowed for hold, $quickened drivers quickened for slew"
 
 # Timing on the final wires
 foreach corner {slow fast} {

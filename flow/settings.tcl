@@ -23,6 +23,20 @@ set link_chain 0
 # Placement
 set place_density 0.60
 
+# Spare cells (specification, section Spare cells): one cluster in each square of the pitch (um) that holds rows, kept
+# the clearance (um) from the clock lines and from cells on placed paths with less than the path slack (ps)
+set spare_pitch 25.0
+set spare_vt L
+set spare_flops {SDFHx1 2}
+set spare_tie TIELOx1
+set spare_gates {INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1 AO22x1 2}
+set spare_clearance 2.0
+set spare_path_slack 100.0
+# Largest distance (um) from any point of a standard-cell row to the middle of the nearest complete cluster
+set spare_max_distance 30.0
+# Fewest complete clusters that the spare check accepts: the grid's squares with a free place on this floorplan
+set spare_min_clusters 148
+
 # Clock tree: own trunk, spines and taps of SLVT buffers, the builder below the taps, clock wires estimated on M5 (pitches
 # in um, balance in ps at the slow corner)
 set clock_port_buffer BUFx24_ASAP7_75t_SL
@@ -39,12 +53,17 @@ set clock_cluster_diameter 50
 set clock_balance_step 25.0
 set clock_balance_window 40.0
 set clock_branch_fanout 16
+# Free registers at one tap, at most, before the tap is split
+set clock_tap_sinks 150
 
 # Routing
 set route_adjustment 0.25
 
 # Repair: extra hold margin at the SRAM pins
 set sram_hold_margin 30
+# Repair: setup margin in ps at the tree and at global route. Routed slack came out about 9 ps below the global
+# route's in run 09 (+10.7 to +1.5 ps at the slow corner), and a metal-only fix needs room on the worst paths.
+set setup_repair_margin 20
 
 # Fill: rows take the filler of their own threshold voltage
 set fill_cells {}
