@@ -21,8 +21,11 @@ db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
 insts = list(block.getInsts())
-flop = next(inst for inst in insts if inst.getMaster().getName().startswith("SDF"))
-other_flop = next(inst for inst in insts if inst.getMaster().getName().startswith("SDF") and inst is not flop)
+# Functional flops only: a spare flop's D is on its cluster's tie net, which is dont_touch, and the database
+# refuses to connect another pin to it.
+flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDF") and not inst.getName().startswith("spare_")]
+flop = flops[0]
+other_flop = flops[1]
 gate = next(inst for inst in insts if inst.getMaster().getName().startswith("ICG"))
 logic = next(inst for inst in insts if re.match(r"(N?AND|N?OR|XN?OR|AO|OA)\d", inst.getMaster().getName())
              and inst.findITerm("Y") is not None and inst.findITerm("Y").getNet() is not None)
