@@ -175,9 +175,10 @@ worked by hand from the specification; nothing was timed or simulated for it.
      - A cluster's registers take the clock of the register nearest to it;
        the stitcher chains each clock domain on its own, so link-domain spares
        join the link chain.
-     - The spares report of the flow stage (clusters by clock), the spare
-       check (clocked from a leaf, on a chain), sign-off's crossings check and
-       the scan shift simulation through every chain.
+     - The spares report of the flow stage (clusters by clock: 133 on
+       ``clk``, 15 on ``link_clk``), the spare check (clocked from a leaf, on
+       a chain), sign-off's crossings check and the scan shift simulation
+       through every chain, all passing in run 10.
    * - S5
      - With QN only, D = data AND reset_n resets QN to 1 and inverts the data,
        and a hold multiplexer fed back from QN inverts the held value; one
@@ -193,7 +194,8 @@ worked by hand from the specification; nothing was timed or simulated for it.
      - medium
      - The specification gives the rule and the run record the count, area
        share and longest chain of the layout built.
-     - Run record of release 1.1; the spare check against its minimum count.
+     - Run 10 record (148 clusters, 2.92% of the cell area, chains of 237
+       and 7 x 2,117); the spare check against its minimum count.
    * - S7
      - Slack at SS has no meaning after global placement, and the distance
        did not say how macros count.
@@ -201,7 +203,8 @@ worked by hand from the specification; nothing was timed or simulated for it.
      - The keep-off uses the estimate after global placement; the distance is
        straight-line in x plus y from row points, and each channel's squares
        get their own clusters.
-     - The spare check's largest distance on both final layouts.
+     - The spare check's largest distance on both final layouts (27.0 um in
+       run 10).
    * - S8
      - "Every input tied, every cluster complete" fails at the first metal
        fix, and the ECO revision's use of spares was not stated.
@@ -217,7 +220,8 @@ worked by hand from the specification; nothing was timed or simulated for it.
      - Kept: the list has barred every scan flop since release 1.0, and a
        dont_touch register would stop the tree builder and the hold repair
        on scan inputs. The routed-layout Vt repair leaves spares out.
-     - The spare check's masters on every saved stage and both final layouts.
+     - The spare check's masters on every saved stage and both final layouts
+       (run 10).
    * - S10
      - The tap split did not define free registers, left gate copies over
        150 registers unsplit, and did not restate the padding.
@@ -225,7 +229,8 @@ worked by hand from the specification; nothing was timed or simulated for it.
      - Free registers defined; padding applies to every tap buffer and gate
        copy. Gate copies stay unsplit: in run 09 the latest was 326 ps
        against 349.6 ps at the egress taps.
-     - The clock report at SS on both revisions.
+     - The clock report at SS on both revisions (run 10: 340.9 and
+       341.1 ps).
    * - S11
      - About 2,000 cells serve no logic function, against the rule that every
        cell serves the function.

@@ -80,9 +80,10 @@ Scan
 
 The block has eight scan chains, stitched by location after placement, with
 ``scan_in[i]`` feeding chain i and ``scan_out[i]`` ending it. Chain 0 holds
-the 207 flops of the ``link_clk`` domain, so no chain crosses clocks. Chains 1
-to 7 hold the core domain's flops, 2,079 each (the stitch stage's log of the
-base revision). A test therefore shifts 2,079 cycles to load every chain, and
+the 237 flops of the ``link_clk`` domain (30 of them spare flops), so no chain
+crosses clocks. Chains 1 to 7 hold the core domain's flops, 2,117 each, 266
+spare flops among them (the stitch stage's log of run 10). A test therefore
+shifts 2,117 cycles to load every chain, and
 chain 0 runs on ``link_clk`` while the others run on ``clk``. ASAP7's scan flop
 has only an inverted output, so each chain inverts a bit once for every flop:
 a pattern comes out of chain i inverted where the chain has an odd length, as
@@ -95,7 +96,7 @@ constraints). ``scan_en`` also drives the test enable of every clock gate,
 whose latch samples it, so it has the same budget against ``clk``: it must
 change no later than 4.0 ns after a ``clk`` edge. The ``shift`` constraints
 hold the select at 1 on the scan flops' own SE pins rather than on the port,
-and the block's ``shift`` view (``seg_top_shift.sdc``) carries those 14,760
+and the block's ``shift`` view (``seg_top_shift.sdc``) carries those 15,056
 pin cases. A parent that holds ``scan_en`` itself at 1 by case analysis leaves
 the registers behind the 34 clock gates without a clock in OpenSTA, since a
 gate whose test enable is held at 1 passes no edge there; it should hold the
@@ -309,3 +310,57 @@ The parent then reads ``seg_top.v`` for each copy with the SPEF of the
 corner (``read_spef -path``), under its own constraints. The block's
 constraint files show how the block itself is timed. The models are the
 quicker route for planning and for every run in between.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.1 the base revision carries 148 clusters of spare cells for
+fixes made in metal once its base layers are ordered (Budgerigar-SEG
+specification, Spare cells). The ECO revision keeps them where they are and
+uses none.
+
+*Where they are.* One cluster in each 25 um square of the core that holds
+standard-cell rows, at the free place nearest the square's middle: in the pin
+channels between the context SRAMs, across the middle band, in both margins
+and in the egress corner, none in a macro halo. Every point of a
+standard-cell row lies within 30 um (x plus y) of the middle of a complete
+cluster; the spare check of each final layout gives the largest distance and
+where it lies. The flow's report ``build/seg/reports/spares.txt`` lists each
+cluster's name and place, and the cells are named
+``spare_cNNN_<cell>_<i>`` (for example ``spare_c042_nand2x1_1``) with the
+tie cell ``spare_cNNN_tie`` and its net ``spare_cNNN_tie_lo``.
+
+*Mix.* Each cluster holds, all LVT: two SDFHx1 scan flops, one TIELOx1, two
+INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AND2x2, one AOI21x1, one
+OAI21x1, one XOR2x1, one XNOR2x1 and two AO22x1 (the kit has no
+multiplexer: AO22x1 with an INVx2 on the select serves as one). Every input
+is tied low through the cluster's tie cell, and every output is open. Gates,
+tie cells and tie nets are dont_touch, and every spare cell is placed FIRM.
+
+*Spare registers.* Each spare flop's clock pin already hangs on a leaf of the
+clock tree of the nearest register's domain (``clk`` in 133 clusters,
+``link_clk`` in the 15 clusters of the link domain), its select on
+``scan_en``, and it sits on that domain's scan chain, so a fix never changes
+the clock tree's cells, places or sinks, nor the chains' order. D is tied low.
+The flop gives QN only, which also feeds the next flop's scan input, so a fix
+connects its loads to QN beside the chain's wire. A register with an enable
+``en`` and a synchronous reset to 0 is wired as D = NAND2(AO22(en, data,
+en_n, QN), reset_n), with en_n from an INVx2 of the same cluster: QN is then
+the register's value. ``en`` is the enable of the clock gate of the group the
+register belongs to, taken ahead of the gate, and ``reset_n`` the unit's
+active-low reset from the nearest load of its reset net. The rescale
+recurrence takes no spare register (it would lengthen its two-cycle loop),
+and the ``ev_`` outputs stay driven straight from registers.
+
+*Making a fix.* On the routed base database: cut the used cells' inputs from
+their tie net and connect them and their outputs to the fix's nets, leaving
+the tie cell and the unused cells as they are; route only the changed nets
+(global route in incremental mode, then detailed route), with every other
+wire held; stream the new metal layers. A spare gate costs about 76 ps at
+30 um at SS (55 ps at 20 um), so a path needs that much setup slack, and the
+few endpoints under about 80 ps take a spare only from a nearer cluster. The
+fix is then signed off like any revision: sign-off of the patched layout
+against the frozen base (logic changes listed as the fix), the spare check
+with the used cells listed, the clock report, scan shift through every chain
+and the hand-off views rebuilt. The flow has no stage for a metal-only fix
+yet, and no fix has been rehearsed on this layout.

@@ -223,6 +223,53 @@ equivalence check proved the final netlist equal to the synthesised one with
 input, the cloned clock gates included). Mutants caught 27 of 30 there too,
 with the same three survivors.
 
+Spare cells
+-----------
+
+``make spares`` runs ``flow/check_spares.tcl`` on a final layout (each
+revision's, in ``make signoff``). It reads the figures of the specification
+(Spare cells) from the flow's settings and requires: at least 148 clusters,
+each with exactly the specified mix of LVT cells; every spare gate input and
+spare flop D on its cluster's tie net and nothing else; no spare gate output
+used; every spare gate, tie cell and tie net dont_touch and every spare cell
+FIRM with its supply pins connected; every spare flop clocked from a leaf of
+a clock tree, its select driven from ``scan_en``, its scan input driven and
+its QN feeding a chain; and the largest distance in x plus y from any point
+of a standard-cell row (sampled every 1 um) to the middle of a complete
+cluster within 30 um. Its last line decides. ``make spares-test`` removes one
+whole cluster in the session and requires the check to fail and name it.
+``make spares-stages`` runs the cluster and keep part on every saved stage
+database from the spares stage to the final layout and requires the same
+cells, masters, flags and places at each.
+
+The check first ran on a trial of the tree stage and found every spare gate
+and tie cell with its supply pins open: the stage had set dont_touch before
+connecting the supplies, and the database refuses any change of connection on
+a dont_touch cell. The stage now connects the supplies first. It fails on a
+layout without spares (release 1.0.1's final layout).
+
+In run 10 the check passed on both final layouts (148 clusters, 2,664 cells,
+largest distance 27.0 um), ``spares-test`` failed it as required on each, and
+``spares-stages`` found the same cells, masters, flags and places in all nine
+saved databases of the base. On copies changed in a session of their own the
+check also failed on a resized gate and flop, a cleared dont_touch, a tie cell
+not FIRM, a used gate output, an untied input, an open scan input, a flop
+clocked at the port, a select driven from elsewhere, a broken QN and, in
+``spares-stages``, a moved spare. Removing ``spare_c010`` raises the largest
+distance only to 28.9 um, so the test is caught by the missing cluster, not by
+the distance.
+
+The spare registers are on the chains, so the scan shift simulation shifts
+through them (15,056 scan flops on the chains in run 10), and LVS and
+``equiv`` read them as part of the netlist; both passed. Sign-off's ``rtl``
+check failed on both revisions of run 10 (705 of 16,150 registers' next
+states and 48 of 1,169 SRAM inputs read as differing, 401 registers without a
+partner, none of them a spare), and passed 6 of 6 on the same layout with the
+spare cells removed and each spare flop's scan input joined to the next. The
+items are open as ``tool:`` rows; the spare check's ties, unused outputs and
+scan-only flop outputs stand in for them. Their stuck-at faults are
+untestable by design and are not counted by any check of the project.
+
 Continuous integration
 ----------------------
 
@@ -254,6 +301,14 @@ Known weaknesses
   buffer and a stall behind a configuration packet is skipped with a message.
   The bound allows one link edge for a late first synchroniser stage, so a
   slip of one link cycle passes and one of two fails.
+* Sign-off's ``rtl`` check does not serve a netlist with spare registers
+  (Spare cells); it stands open in ``signoff/pending``.
+* Hold at FF is +0.7 ps in run 10, on a scan hop between two spare flops of
+  neighbouring clusters; the routed repair leaves spare cells out of its Vt
+  swaps, and the tree and global route repair left it under their margin.
+* No metal-only fix has been rehearsed on the spare cells: the recipes of the
+  specification (a gate at 30 um, an enabled register with reset) are worked
+  by hand, not timed on extracted wires or simulated.
 * The buffer check takes a packet whose header the reader has read ahead as
   still held in the buffer. The interface implies this (the buffer is full
   until a packet has been read) but does not say it.

@@ -1,30 +1,30 @@
 name,figure,value
 seg,bench_burst_cycles,68
-seg,cell_area_um2,11326.8
+seg,cell_area_um2,11733.3
 seg,core_area_um2,112574
 seg,die_area_um2,115668
 seg,excepted_endpoints,92
 seg,exceptions,6
-seg,hold_slack_ns,0.004025
+seg,hold_slack_ns,0.000678
 seg,max_delays_ns,1.111
 seg,period_ns,1.111
-seg,power_mw,113.984
-seg,setup_slack_ns,0.001465
+seg,power_mw,116.161
+seg,setup_slack_ns,0.022691
 seg,synth_cells,66019
-seg,timed_endpoints,61298
-seg,wire_length_um,461180
+seg,timed_endpoints,61890
+seg,wire_length_um,473326
 seg_eco,bench_burst_cycles,68
-seg_eco,cell_area_um2,11327.6
+seg_eco,cell_area_um2,11734.1
 seg_eco,core_area_um2,112574
 seg_eco,die_area_um2,115668
-seg_eco,eco_cells_pct,0.188046
+seg_eco,eco_cells_pct,0.189399
 seg_eco,excepted_endpoints,92
 seg_eco,exceptions,6
-seg_eco,hold_slack_ns,0.004013
+seg_eco,hold_slack_ns,0.000721
 seg_eco,max_delays_ns,1.111
 seg_eco,period_ns,1.111
-seg_eco,power_mw,114.008
-seg_eco,setup_slack_ns,0.001506
+seg_eco,power_mw,116.184
+seg_eco,setup_slack_ns,0.022653
 seg_eco,synth_cells,66019
-seg_eco,timed_endpoints,61298
-seg_eco,wire_length_um,468253
+seg_eco,timed_endpoints,61890
+seg_eco,wire_length_um,480390

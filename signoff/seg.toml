@@ -9,6 +9,15 @@ synth = "build/seg/synth.v"
 odb = "build/seg/final.odb"
 gds = "build/seg/final.gds"
 
+# Hand-off views: the committed abstract and timing models equal what make views builds from this layout
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/seg/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/seg/views/base/*.lib"
+
 # Modes
 [[mode]]
 name = "func"

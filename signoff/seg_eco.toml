@@ -17,6 +17,15 @@ keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
 except = ["ev_*"]
 reason = "the event link's pins move from the north edge to the north half of the east edge, where the basecaller's re-floorplanned event network meets the block"
 
+# Hand-off views: the committed abstract and timing models equal what make views builds from this layout
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/seg/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/seg/views/eco/*.lib"
+
 # Modes
 [[mode]]
 name = "func"

@@ -16,79 +16,97 @@ the north half of the east edge, their budgets tighten to 555 ps, and only
 buffers, sizes and placement change on the event link's paths, with the clock
 trees, macros and every other pin as they were.
 
-<img src="runs/images/07-readme.png" width="160" alt="base revision, routed layout of runs 07 to 09, signal wires">
-<img src="runs/images/eco-02-readme.png" width="160" alt="ECO revision, routed layout of ECO run 02 and runs 08 and 09, signal wires">
+<img src="runs/images/10-readme.png" width="160" alt="base revision, routed layout of run 10, signal wires">
+<img src="runs/images/10-eco-readme.png" width="160" alt="ECO revision, routed layout of run 10, signal wires">
 
-Base revision (left) and ECO revision (right): signal wiring of the routed
-layouts; the ECO's event link pins stand at the top of the east edge.
+Base revision (left) and ECO revision (right) of run 10: signal wiring of the
+routed layouts; the ECO's event link pins stand at the top of the east edge.
 
-**Status: release 1.0.1.** Both revisions are signed off, with every register
-clocked and timed in scan shift mode at SS, TT and FF. Run 09 was one clean,
-unattended `make signoff RECORD=--record` of commit 10aec7a from an empty
-build folder, in 2 h 50 min with at most 28.6 GB in use: `SIGNOFF PASS seg`
-(29 passed) and `SIGNOFF PASS seg_eco` (30 passed), every own check passed on
-both, and `make signoff` ended with status 0 (Run 09 record). The release-bar
-runs (`signoff run --release`) of both configurations passed on run 09's
-build at commit 4d0e511, which adds run 09's `runs/signoff.csv` to 10aec7a.
-Release 1.0.1 is the design of commit 10aec7a with run 09's records; the
-layouts, views and every sign-off figure but the count of timed endpoints
-equal release 1.0's. `signoff/pending` is empty.
+**Status: release 1.0.1 is the signed-off release; release 1.1 is not
+signed off.** Release 1.0.1 is the design of commit 10aec7a with run 09's
+records (tag `release-1.0.1`, landed at 8288abd): both revisions signed off,
+with every register clocked and timed in scan shift mode (Run 09 record). It
+still builds from that commit.
 
-What changed from release 1.0, and why (Run 09 record):
+This commit holds release 1.1's design: spare cells in the base for
+metal-only fixes, with the margins won back. Run 10 was one clean, unattended
+`make signoff RECORD=--record` of commit 55e514e from an empty build folder,
+in 2 h 55 min with at most 30.2 GB in use (Run 10 record). It did not sign
+off:
 
-- The `shift` constraints held `scan_en` at 1 on the port. That also held the
-  test enable of all 34 clock gates, and OpenSTA passes no clock edge through
-  such a gate, so an OpenSTA session on those constraints left 11,361 of the
-  14,777 register clock pins without a clock. The case value now sits on the
-  scan flops' own SE pins, and `scan_en` is timed into the gates' test
-  enables as a core input. Sign-off's own timing had already timed every SI
-  pin in release 1.0; the 34 test-enable pins are newly timed.
-- The clock report counted such pins apart and passed. It now fails on any
-  register clock pin without an arrival, and a test shows it failing on
-  release 1.0's constraints.
-- The floorplan and scan check runs on both final layouts, each against its
-  own pin sides, with a failing run of the ECO layout against the base's.
-- `make signoff` needed pauses from outside to fit in 48 GB. It now runs in
-  three phases ordered by memory and records each step's wall time and peak
-  memory.
+- `SIGNOFF FAIL seg` (27 passed) and `SIGNOFF FAIL seg_eco` (28 passed), each
+  on `rtl` alone. With the 296 spare flops in the netlist, sign-off's
+  RTL-to-netlist check reads 705 of 16,150 registers' next states as
+  differing and leaves 401 registers without a partner, none of them a
+  spare; the same layout with the spare cells removed passes it,
+  and `equiv` (netlist against synthesis netlist) passes on both revisions.
+  The items are listed in `signoff/pending` with reasons that start with
+  `tool:`; the project's spare check stands in, which shows every spare input
+  tied, every spare output open and every spare flop's output only on scan
+  inputs. Since only `SIGNOFF PASS` is signed off, release 1.1 waits for the
+  command to serve a netlist with spare registers.
+- The base's own checks stopped in the scan enable check's failing test,
+  which picked a spare flop and crashed on its dont_touch tie net. Commit
+  e43a0d3 fixes the test; the check and its test pass when run by hand on run
+  10's layout, which is not a clean run.
 
-The margins are thin: setup has 1.5 ps at SS on both revisions, and `clk`
-insertion delay is 349.6 ps (base) and 349.8 ps (ECO) against 350 ps, with the
-planned 330 ps missed. The ECO revision changes 139 cells (0.19%) and meets the
-555 ps event link budgets: its worst event link path has +137.2 ps of setup
-slack at SS and +46.7 ps of hold slack at FF in the ECO stage's own timing on
-extracted wires, and sign-off's output setup item reads +236.1 ps at SS.
+What release 1.1 changes from 1.0.1, and why (Run 10 record):
+
+- Once the base layers are ordered, every fix is made in metal, and a base
+  without spare cells can take none. 148 clusters of 18 LVT cells (two scan
+  flops, a tie cell and 15 gates) stand on a 25 um grid, so that every
+  standard-cell row point lies within 27.0 um of a cluster (limit 30 um). The
+  spare flops are clocked from a leaf and on a chain from the start, so a fix
+  rewires only D and QN (Budgerigar-SEG specification, Spare cells;
+  integration notes, Spare cells and metal-only fixes). `make spares` checks
+  them on each final layout and `spares-stages` on every saved stage.
+- The margins were too thin for a metal fix. Setup at SS went from +1.5 to
+  +22.7 ps on both revisions (aim +10 ps): the tree and global route stages
+  repair setup with a 20 ps margin. `clk` insertion delay at SS went from
+  349.6 to 340.9 ps (base) and from 349.8 to 341.1 ps (ECO), against an aim of
+  340 ps and the limit of 350 ps: large taps are split and each spine span
+  feeds its taps through a span buffer. The aim is missed by 0.9 and 1.1 ps;
+  what limits it now is one clock-gate copy of 412 registers under three
+  levels of buffers.
+- Hold at FF fell from +4.0 to +0.7 ps, on a scan hop between two spare flops.
+- The ECO revision still moves the clock's insertion by 0.2 ps with a frozen
+  tree. The cause is traced: its route writes the clock nets' wires back
+  without their non-default rule (same shapes), and its rerouted event link
+  nets couple to the north-east spine. Putting the saved clock wires back
+  after the ECO's route is being tried; it is not in run 10.
 
 **RTL freeze.** The RTL is frozen at commit 2435806: `rtl/` and `design.json`
-have not changed since, and runs 04 to 09 use it. From here on an RTL change
+have not changed since, and runs 04 to 10 use it. From here on an RTL change
 needs a reason from a report, a review or a failing test, written in its commit
 message, and CI runs coverage.
 
 ## Targets
 
-Figures of both revisions are run 09's (commit 10aec7a); runs 07 and 08 gave
-the same for the base, and ECO run 02 and run 08 for the ECO. Sign-off's
-figures are at 5% OCV on extracted parasitics; insertion delays come from the
-project's clock report.
+Figures of both revisions are run 10's (commit 55e514e, not signed off:
+Status above); run 09's, of the signed-off release 1.0.1, follow each in
+brackets where they differ. Sign-off's figures are at 5% OCV on extracted
+parasitics; insertion delays come from the project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +1.5 ps (TT +275.2, FF +422.0) | +1.5 ps (TT +242.1, FF +297.2) |
-| hold at FF | >= 0 | +4.0 ps (SS +20.5, TT +13.4) | +4.0 ps (SS +20.5, TT +13.4) |
-| scan shift at 100 MHz | setup and hold >= 0, every register | 14,777 of 14,777 register clock pins timed; setup +480.6 / +622.9 / +699.7 ps, hold +20.5 / +13.4 / +4.0 ps at SS / TT / FF | 14,777 of 14,777 timed; setup +480.4 / +622.9 / +701.6 ps, hold +20.5 / +13.4 / +4.0 ps |
-| event link budgets | base 444 ps, ECO 555 ps | output setup +416.1 ps at SS, +510.5 at FF | output setup +236.1 ps at SS, +360.2 at FF; the ECO stage's own: setup +137.2 / +305.0 ps, hold +134.1 / +46.7 ps at SS / FF |
-| ECO change | at most 3% of the base's 73,918 cells | -- | 139 cells (8 added, 1 resized, 130 moved), 0.19%; 268 nets rerouted |
+| sign-off | SIGNOFF PASS | FAIL on `rtl` only, listed as `tool:` (1.0.1: PASS) | FAIL on `rtl` only, listed as `tool:` (1.0.1: PASS) |
+| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +22.7 ps (+1.5); TT +288.8, FF +427.7 | +22.7 ps (+1.5); TT +222.1, FF +282.4 |
+| hold at FF | >= 0 | +0.7 ps (+4.0); SS +18.5, TT +12.1 | +0.7 ps (+4.0); SS +18.5, TT +12.1 |
+| scan shift at 100 MHz | setup and hold >= 0, every register | 15,073 of 15,073 register clock pins timed; setup +487.7 / +628.2 / +706.9 ps, hold +18.5 / +12.1 / +1.0 ps at SS / TT / FF | 15,073 of 15,073 timed; setup +486.4 / +628.7 / +706.8 ps, hold +18.5 / +12.1 / +1.1 ps |
+| event link budgets | base 444 ps, ECO 555 ps | output setup +412.3 ps at SS (+416.1) | output setup +235.5 ps at SS (+236.1); the ECO stage's own: setup +117.7 / +294.3 ps, hold +147.9 / +57.8 ps at SS / FF |
+| ECO change | at most 3% of the base's cells | -- | 140 cells (8 added, 2 resized, 130 moved), 0.189% by sign-off; no spare cell among them; 268 nets rerouted by the ECO stage |
+| spare cells | clusters within 30 um of every row point (Spare cells) | 148 clusters, 2,664 cells, 343.1 um2 (2.92% of cell area); largest distance 27.0 um | the base's, unchanged and unused |
 | throughput | <= 68 cycles a burst | 68 | 68 |
-| cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,019 synthesised, 73,918 placed | 73,926 placed |
+| cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,019 synthesised, 76,758 placed (73,918) | 76,766 placed (73,926) |
 | macros | 17 | 17 | 17 |
-| starting utilisation | 52% | 52.0% (54.2% with the tree and repair) | 54.2% |
+| starting utilisation | 52% | 52.0% (54.6% with the tree, repair and spares) | 54.6% |
 | outline | about twice as tall as wide, die area <= 116,000 um2 | 237.2 x 474.7 um core, 115,668 um2 die | the base's |
-| SLVT share | <= 35% of cells | 7.8% (LVT 25.7%, RVT 66.5%) | 7.9% (LVT 25.7%, RVT 66.5%) |
-| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned) | clk 349.6 ps at SS (mean 309.4), 260.7 ps at FF; link_clk 191.4 / 129.6 ps | clk 349.8 ps at SS (mean 309.6), 261.2 ps at FF; link_clk 191.4 / 129.6 ps |
-| static IR drop | <= 2% per rail | VDD 1.85%, VSS 1.07% | VDD 1.85%, VSS 1.07% |
+| SLVT share | <= 35% of cells | 7.8% (LVT 28.2%, RVT 64.0%) | 7.8% (LVT 28.2%, RVT 63.9%) |
+| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | clk 340.9 ps at SS (349.6; mean 307.6), 244.9 ps at FF; link_clk 195.2 / 129.6 ps | clk 341.1 ps at SS (349.8; mean 307.8), 245.6 ps at FF; link_clk 195.3 / 129.6 ps |
+| static IR drop | <= 2% per rail | VDD 1.73%, VSS 0.95% (1.85%, 1.07%) | VDD 1.73%, VSS 0.95% |
 | routing | clean | 0 router violations | 0 router violations |
 | LVS (trace of the GDS) | clean | passed | passed |
-| DRC (kit deck) | no class beyond a stock block's | none, on the 240 of 1,200 windows that sign-off samples | none, on the same 240 windows |
+| DRC (kit deck) | no class beyond a stock block's | none, on the windows that sign-off samples | none |
 
 Each run's record in `runs/` names its commit.
 
@@ -147,8 +165,11 @@ without a clock arrival, and `clock-report-test` shows it failing on release
 1.0's shift constraints), `flow-clocks` (every register is clocked under the
 constraints as the flow's stages read them, and a held scan enable stops
 them), the scan shift simulation through every chain of the final netlist,
-the floorplan and scan check against each revision's pin sides (with
-`floorplan-test`, in which the ECO layout fails against the base's), the scan
+the spare check (clusters, mix, ties, keep flags, leaf clocks, chains and the
+largest distance to a cluster, with `spares-test`, in which a removed cluster
+fails, and `spares-stages` on every saved stage on the base), the floorplan
+and scan check against each revision's pin sides (with `floorplan-test`, in
+which the ECO layout fails against the base's), the scan
 enable's connections (with a test that breaks them, on the base) and the SLVT
 share; on the base also the four-state check. `RECORD=--record` writes each
 run's figures to `runs/signoff.csv`, and `RELEASE=--release` applies the
@@ -159,13 +180,13 @@ peak resident memory of its process tree to `build/seg/reports/memory.tsv`
 (`flow/peak_memory.py`, sampled once a second), and `make signoff` prints the
 table at the end.
 
-In run 09, from a clean checkout on this machine, the base took 85 minutes to
-its GDS (detailed route 64 minutes, 22.9 GB), and the three sign-off phases
-84 minutes: the ECO stage 35 minutes (25.1 GB) beside the base's views and own
-checks (26 minutes, 1.6 GB at most), the base's sign-off 31 minutes (25.5 GB)
-beside the ECO's views and own checks (23 minutes), and the ECO's sign-off 18
-minutes on fourteen cores (28.6 GB). The whole run took 2 h 50 min, and no
-step or phase held more than 28.6 GB (Run 09 record, which lists every step).
+In run 10, from a clean checkout on this machine, the base took 89 minutes to
+its GDS (detailed route 67 minutes, 25.7 GB), and the three sign-off phases
+84 minutes: the ECO stage 35 minutes (27.9 GB) beside the base's views and own
+checks (24 minutes, 1.7 GB at most), the base's sign-off 30 minutes (25.2 GB)
+beside the ECO's views and own checks (24 minutes), and the ECO's sign-off 18
+minutes on fourteen cores (30.2 GB). The whole run took 2 h 55 min, and no
+step or phase held more than 30.2 GB (Run 10 record, which lists every step).
 The memory figures are samples taken once a second of the resident sizes
 summed over a step's processes: a peak shorter than a second can be missed,
 and pages that processes share are counted once for each. Each stage runs in
