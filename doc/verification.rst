@@ -265,7 +265,8 @@ through them (15,056 scan flops on the chains in run 10), and LVS and
 check failed on both revisions of run 10 (705 of 16,150 registers' next
 states and 48 of 1,169 SRAM inputs read as differing, 401 registers without a
 partner, none of them a spare), and passed 6 of 6 on the same layout with the
-spare cells removed and each spare flop's scan input joined to the next. The
+spare cells removed and each spare flop's scan input joined to the next, and
+again with the spare cells kept but the spare flops taken off the chains. The
 items are open as ``tool:`` rows; the spare check's ties, unused outputs and
 scan-only flop outputs stand in for them. Their stuck-at faults are
 untestable by design and are not counted by any check of the project.

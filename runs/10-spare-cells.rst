@@ -121,10 +121,19 @@ make it fail:
 * ``signoff run --only rtl`` on a copy of this run's final layout with the
   2,664 spare cells removed (each spare flop's scan input joined to the next
   flop's, so the chains stay whole) passed 6 of 6 in 200 s.
+* The same on a copy that keeps every spare cell but takes the 296 spare flops
+  off the chains (the next flop's scan input joined past each of them, the
+  spare's own scan input tied low and its QN left open) passed 6 of 6 in
+  208 s. So it is the spare flops' place on the chains, their QN driving a
+  functional register's scan input, that the check does not serve, although
+  it compares with ``scan_en = 0``.
 
 Sign-off's closing notes say that spare cells need no entry, and its ``rtl``
 check has no setting for registers that the RTL lacks and that feed only scan
-inputs. The item is listed in ``signoff/pending`` with a reason that starts
+inputs. Spare flops left off the chains would pass it, but a metal-only fix
+would then have to stitch every spare flop that it uses into a chain, which
+the specification's plan avoids; that choice is left to the specification's
+next review. The item is listed in ``signoff/pending`` with a reason that starts
 with ``tool:``. What stands in is the project's spare check, which shows that
 the spare cells cannot reach the function: every input tied low, every gate
 output open, and every spare flop's QN driving only scan inputs, which

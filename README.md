@@ -38,7 +38,8 @@ off:
   on `rtl` alone. With the 296 spare flops in the netlist, sign-off's
   RTL-to-netlist check reads 705 of 16,150 registers' next states as
   differing and leaves 401 registers without a partner, none of them a
-  spare; the same layout with the spare cells removed passes it,
+  spare; the same layout with the spare flops taken off the chains (or the
+  spare cells removed) passes it,
   and `equiv` (netlist against synthesis netlist) passes on both revisions.
   The items are listed in `signoff/pending` with reasons that start with
   `tool:`; the project's spare check stands in, which shows every spare input
