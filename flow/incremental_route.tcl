@@ -87,6 +87,68 @@ proc incremental_route::pins_without_access {block log} {
   return [lsort -unique $result]
 }
 
+# Routing of the clock nets, as the DEF writer spells it out, with or without the per-segment rule flag
+proc incremental_route::clock_routing {block report_dir names} {
+  set routing {}
+  set def $report_dir/incremental_route_clock.def
+  write_def $def
+  set handle [open $def]
+  set inside 0
+  set name ""
+  while {[gets $handle line] >= 0} {
+    if {!$inside} {
+      set inside [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+) } $line -> first]} {
+      set name $first
+    }
+    if {[dict exists $names $name]} {
+      dict append routing $name " [string trim $line]"
+    }
+  }
+  close $handle
+  file delete $def
+  return $routing
+}
+
+# Copies of the clock nets' wires. The router writes every wire of a rule net back without the rule while the
+# rules are set aside, and the extractor reads such a wire as a different one (0.1 ps more insertion delay).
+proc incremental_route::save_clock_wires {block reroute report_dir} {
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $reroute [$net getName]]} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      dict set saved [$net getName] $copy
+    }
+  }
+  return [list $saved [incremental_route::clock_routing $block $report_dir $saved]]
+}
+
+# The saved wires go back where the router kept the geometry. A clock wire that the router moved stops the stage.
+proc incremental_route::restore_clock_wires {block report_dir saved} {
+  lassign $saved wires before
+  set after [incremental_route::clock_routing $block $report_dir $wires]
+  set moved {}
+  dict for {name copy} $wires {
+    if {[string map {" TAPER" ""} [dict get $before $name]] ne [string map {" TAPER" ""} [dict get $after $name]]} {
+      lappend moved $name
+      continue
+    }
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+  if {[llength $moved]} {
+    error "The router moved [llength $moved] clock nets, such as [lrange $moved 0 4]"
+  }
+  puts "incremental route: [dict size $wires] clock nets' wires put back as saved"
+}
+
 proc incremental_route_end {{report_dir ""}} {
   if {$report_dir eq ""} {
     set report_dir $::env(SEG_BUILD)/reports
@@ -185,6 +247,7 @@ proc incremental_route_end {{report_dir ""}} {
   # full route left them clean: on run 07's layout it read 452 markers, nearly all between the clock tree's rule
   # nets and VDD, VSS or signal pins on M1 and M2, all over the die, and it ripped up clock nets 100 um from any
   # change. Signoff's DRC judges the wires as they are.
+  set saved [incremental_route::save_clock_wires $block $reroute $report_dir]
   set rules {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -226,6 +289,7 @@ proc incremental_route_end {{report_dir ""}} {
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
   }
+  incremental_route::restore_clock_wires $block $report_dir $saved
   if {$violations < 0} {
     error "Detailed routing stopped on pin access in every attempt"
   }
