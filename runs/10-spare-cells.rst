@@ -284,4 +284,52 @@ FF was not read separately in this run.
 The clock wiring in the ECO stage
 ---------------------------------
 
-@ECOCLOCK@
+Run 09's ECO revision moved the ``clk`` insertion delay at SS from 349.6 to
+349.8 ps with a frozen tree, and run 10's from 340.9 to 341.1 ps. Traced on
+run 09's pair (DEF of every clock net, sign-off's SPEF of both revisions, and
+each sink's arrival at SS):
+
+* No clock wire moved and no clock load changed. Of 1,320 clock nets, 994
+  were byte-identical; the other 326, every one with a non-default rule (the
+  port buffer's net, trunk, heads, band, spines, taps, balance buffers and the
+  clock gates' outputs), had the same segments, vias and lengths on every
+  layer and differed only in the TAPER flag of their segments. The ECO's
+  incremental route takes those rules off while the router runs, and the
+  router writes the wires back without them. The extractor reads such
+  segments apart: every ``clk`` sink moved by +0.01 to +0.15 ps, the latest by
+  +0.11 ps.
+* The rerouted event link nets run east across the north-east spine and its
+  taps and couple to them: ``clock_spine2_north3_net`` went from 8.39 to
+  10.79 fF, mostly from two of the event link's port buffer nets, and 673
+  sinks, mostly the egress registers, moved by +0.7 to +4.5 ps. The latest
+  sink moved by +0.03 ps from this.
+
+Since commit 1d30d76 the incremental route copies every clock net's
+wire before the router runs and, after it, compares each clock net's DEF
+text with the TAPER flags left out: where the geometry is the same it puts
+the saved wire back, and a clock net whose wire the router moved stops the
+stage (seen to stop on a clock wire changed on purpose in a test session).
+This is not in run 10's sign-off. The ECO stage was run again with it on a
+copy of run 10's build (2,335 s, 28.0 GB, 0 router violations, the same 140
+changed cells and event link slacks within 0.02 ps): all 1,453 clock nets of
+its ``eco_final.def`` are byte-identical to the base's, against 1,099 in run
+10's ECO revision, and the clock report reads ``clk`` 266.6 / 307.7 /
+340.9 ps at SS and 187.2 / 214.0 / 245.3 ps at FF, with a port register skew
+of 33.1 ps at SS; the base reads 266.6 / 307.6 / 340.9 and 187.2 / 213.9 /
+244.9 ps. What remains is the coupling to the rerouted nets (+0.1 ps on the
+mean at SS, +0.4 ps on the latest at FF), which holding the wires cannot
+remove. Sign-off was not run on this ECO layout, and its spare check passed.
+
+Insertion and skew of both revisions side by side, SS, functional mode
+(min / mean / max, port register skew):
+
+=====================================  ==============================  ========
+layout                                 clk insertion                   skew
+=====================================  ==============================  ========
+base, run 09                           266.0 / 309.4 / 349.6 ps        27.4 ps
+ECO, run 09                            266.1 / 309.6 / 349.8 ps        29.8 ps
+base, run 10                           266.6 / 307.6 / 340.9 ps        32.3 ps
+ECO, run 10                            266.8 / 307.8 / 341.1 ps        33.1 ps
+ECO on run 10's base, wires put back   266.6 / 307.7 / 340.9 ps        33.1 ps
+=====================================  ==============================  ========
+

@@ -70,11 +70,13 @@ What release 1.1 changes from 1.0.1, and why (Run 10 record):
   what limits it now is one clock-gate copy of 412 registers under three
   levels of buffers.
 - Hold at FF fell from +4.0 to +0.7 ps, on a scan hop between two spare flops.
-- The ECO revision still moves the clock's insertion by 0.2 ps with a frozen
-  tree. The cause is traced: its route writes the clock nets' wires back
-  without their non-default rule (same shapes), and its rerouted event link
-  nets couple to the north-east spine. Putting the saved clock wires back
-  after the ECO's route is being tried; it is not in run 10.
+- The ECO revision moved the clock's insertion by 0.2 ps with a frozen tree.
+  Its route wrote the clock nets' wires back without their non-default rule
+  (same shapes), and its rerouted event link nets couple to the north-east
+  spine. Since commit 1d30d76 the ECO stage puts the saved clock wires back and
+  stops if the router moved one; rerun on run 10's base, every clock net's
+  wiring equals the base's and the insertion is the base's 340.9 ps at SS.
+  That rerun is not signed off, and run 10 predates it.
 
 **RTL freeze.** The RTL is frozen at commit 2435806: `rtl/` and `design.json`
 have not changed since, and runs 04 to 10 use it. From here on an RTL change
