@@ -300,6 +300,50 @@ eco-checks: $(BUILD)/eco_final.gds
 signoff-eco: eco-checks
 	signoff run signoff/seg_eco.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) $(RELEASE)
 
+# A metal-only fix of the base's final layout from its spare cells (specification, Spare cells): FIX names the
+# fix, which rewires spare cells and changes no cell, then fill, stream, the scan shift simulation through its
+# netlist, and its sign-off against the frozen base. Not part of make signoff: the fix revision rehearses how a fix
+# is made and signed off.
+FIX ?= flow/fixes/scan_hop_hold.tcl
+.PHONY: fix signoff-fix
+fix: $(BUILD)/fix_final.gds
+
+$(BUILD)/fix.odb: $(BUILD)/final.odb FORCE
+	$(call stage,fix,$< flow/metal_fix.tcl $(FIX) flow/incremental_route.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(CONSTRAINTS),\
+	  mkdir -p $(BUILD)/fix/reports \
+	  && SEG_INPUT=$< SEG_OUTPUT=$@ SEG_FIX=$(FIX) SEG_BUILD=$(BUILD)/fix openroad -threads $(BACKEND_CORES) -no_init -exit flow/metal_fix.tcl)
+
+$(BUILD)/fix_final.odb: $(BUILD)/fix.odb FORCE
+	$(call stage,fix_finish,$< flow/finish.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(CONSTRAINTS),\
+	  mkdir -p $(BUILD)/fix/reports \
+	  && SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD)/fix openroad -threads $(BACKEND_CORES) -no_init -exit flow/finish.tcl)
+
+$(BUILD)/fix_final.gds: $(BUILD)/fix_final.odb FORCE
+	$(call stage,fix_stream,$< flow/stream.sh,flow/stream.sh $(BUILD)/fix_final.def $@)
+
+# Each bad fix in tests/fixes must stop the fix stage before routing, with its own message
+FIX_TESTS := not_spare:is_not_a_spare taken_twice:is_taken_twice in_use:is_in_use wrong_load:is_not_a_load nothing:takes_no_spare
+.PHONY: fix-test
+fix-test: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
+	@mkdir -p $(BUILD)/fix/test/reports; status=0; \
+	for case in $(FIX_TESTS); do \
+	  name=$${case%%:*}; expected=$$(echo $${case#*:} | tr _ ' '); log=$(BUILD)/fix/test/$$name.log; \
+	  rm -f $(BUILD)/fix/test/$$name.odb; \
+	  if SEG_INPUT=$(BUILD)/final.odb SEG_OUTPUT=$(BUILD)/fix/test/$$name.odb SEG_FIX=tests/fixes/$$name.tcl SEG_BUILD=$(BUILD)/fix/test \
+	    openroad -threads 2 -no_init -exit flow/metal_fix.tcl > $$log 2>&1; then \
+	    echo "fix-test $$name: FAIL, the stage did not stop"; status=1; \
+	  elif ! grep -q "Fix: .*$$expected" $$log || [ -e $(BUILD)/fix/test/$$name.odb ]; then \
+	    echo "fix-test $$name: FAIL, stopped without '$$expected' or wrote a database"; status=1; \
+	  else echo "fix-test $$name: stopped as it must ($$(grep -o "Fix: .*$$expected[^\"]*" $$log | head -1))"; fi; \
+	done; \
+	[ $$status = 0 ] && echo "FIX TEST PASS" || echo "FIX TEST FAIL"; exit $$status
+
+signoff-fix: $(BUILD)/fix_final.gds
+	@status=0; \
+	$(MEASURE) fix_scan_shift -- tb/scan_shift.sh $(BUILD)/fix_final.v || status=1; \
+	$(MEASURE) signoff_fix -- signoff run signoff/seg_fix.toml -j $(SIGNOFF_ALONE_CORES) || status=1; \
+	exit $$status
+
 # The floorplan check on the ECO layout held to the base's pin sides must fail, and only on the event link ports.
 floorplan-test: $(BUILD)/eco_final.odb
 	@mkdir -p $(BUILD)/eco/reports; \

@@ -1,0 +1,64 @@
+include = ["signoff/seg.limits.toml", "signoff/seg_supply.toml"]
+design = "design.json"
+
+# At about 90,000 instances after the tree and repair, the tools take longer than their stock time-outs allow.
+patience = 3
+
+# A metal-only fix of the base revision (make fix, flow/metal_fix.tcl): the frozen synthesis netlist of the base,
+# and the fixed layout. Not part of make signoff.
+[files]
+synth = "build/seg/synth.v"
+odb = "build/seg/fix_final.odb"
+gds = "build/seg/fix_final.gds"
+
+# A metal-only fix keeps the base layers: the same cells in the same places, fill too. Its logic may differ from
+# the base's only by buffers, sizes, inverter pairs and swaps of like pins (a timing fix); a functional fix comes
+# with the new RTL and its synthesis netlist and lists its changed logic here.
+[frozen]
+start = "build/seg/final.odb"
+keep = ["ports", "logic", "clock_tree", "base_layers", "outline", "pins", "pin_order"]
+reason = "a fix made in metal once the base layers are ordered"
+
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/seg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/seg_shift.sdc"]
+
+# Kit macros; the register file's shipped model has the wrong ports
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched after placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_rst_n"]
+reason = "reset pins, asynchronous at the pin in both modes, each through a two-register synchroniser of the clock it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.commit_gray", "u_burst_reader.free_gray"]
+reason = "Gray counts of committed packets and of read beats, each stepping by one, into a two-register synchroniser of the other clock"
+
+# Supply, fed from the parent's bump array, whose source points make supply-model writes into the included file
+[power]
+# Activity from the workload case, which sends a 64-sample burst every 68 core cycles
+workload = "+case=workload"

@@ -1,0 +1,1 @@
+# Bad fix for make fix-test: a fix that takes no spare cell
