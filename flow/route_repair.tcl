@@ -73,74 +73,79 @@ proc clock_cell {inst} {
   return [string match {*ICG*} [[$inst getMaster] getName]]
 }
 
-# Setup: per round, on each path below the setup target at the slow corner, the data cell with the largest delay that
-# can still be quickened. A metal-only fix needs room on the worst paths, and routing took about 9 ps from the
-# global route's slack in run 09. Hold rounds below see every swap made here.
-set setup_target 12.0
-set quickened_setup 0
-for {set round 0} {$round < 6} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1]
-  if {![llength $paths]} {
-    break
-  }
-  set changed 0
-  foreach path $paths {
-    set cells {}
-    set previous ""
-    foreach point [get_property $path points] {
-      set arrival [get_property $point arrival]
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm ne "NULL" && [$iterm isOutputSignal] && $previous ne ""} {
-        lappend cells [list [expr {$arrival - $previous}] [$iterm getInst]]
-      }
-      set previous $arrival
+# Rounds of swaps: in each round, one cell on each path below the target, the first of the path's candidates (in
+# the order that the procedure named by CANDIDATES gives) that can still take the next threshold voltage.
+proc swap_rounds {kind delay corner target path_count direction candidates} {
+  set word [expr {$direction eq "faster" ? "quickened" : "slowed"}]
+  set swapped 0
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -slack_max $target -group_path_count $path_count -endpoint_path_count 1]
+    if {![llength $paths]} {
+      break
     }
-    foreach entry [lsort -real -decreasing -index 0 $cells] {
-      set inst [lindex $entry 1]
-      if {![clock_cell $inst] && ![$inst isDoNotTouch] && [vt_swap $inst faster]} {
-        incr quickened_setup
-        incr changed
-        break
+    set changed 0
+    foreach path $paths {
+      foreach inst [$candidates $path] {
+        if {[vt_swap $inst $direction]} {
+          incr swapped
+          incr changed
+          break
+        }
       }
     }
+    puts "$kind round $round: [llength $paths] paths, $changed cells $word"
+    if {!$changed} {
+      break
+    }
   }
-  puts "setup round $round: [llength $paths] paths, $changed cells quickened"
-  if {!$changed} {
-    break
-  }
+  return $swapped
 }
 
-# Hold: per round, the data cell nearest the end of each failing path that can still be slowed. The stage's
-# extraction and sign-off's agreed to 0.1 ps on run 03, so 2 ps of margin is enough.
-set hold_target 2.0
-set slowed 0
-for {set round 0} {$round < 6} {incr round} {
-  set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
-  if {![llength $paths]} {
-    break
-  }
-  set changed 0
-  foreach path $paths {
-    set cells {}
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
-        lappend cells [$iterm getInst]
-      }
+# Setup: the data cells of a path, largest delay first. A metal-only fix needs room on the worst paths, and routing
+# took about 9 ps from the global route's slack in run 09. Hold rounds below see every swap made here.
+proc setup_candidates {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && $previous ne ""} {
+      lappend cells [list [expr {$arrival - $previous}] [$iterm getInst]]
     }
-    foreach inst [lreverse $cells] {
-      if {![clock_cell $inst] && [vt_swap $inst slower]} {
-        incr slowed
-        incr changed
-        break
-      }
+    set previous $arrival
+  }
+  set result {}
+  foreach entry [lsort -real -decreasing -index 0 $cells] {
+    set inst [lindex $entry 1]
+    if {![clock_cell $inst] && ![$inst isDoNotTouch]} {
+      lappend result $inst
     }
   }
-  puts "hold round $round: [llength $paths] paths, $changed cells slowed"
-  if {!$changed} {
-    break
-  }
+  return $result
 }
+set setup_target 12.0
+set quickened_setup [swap_rounds setup max slow $setup_target 200 faster setup_candidates]
+
+# Hold: the data cells of a failing path, nearest its end first. The stage's extraction and sign-off's agreed to
+# 0.1 ps on run 03, so 2 ps of margin is enough.
+proc hold_candidates {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  set result {}
+  foreach inst [lreverse $cells] {
+    if {![clock_cell $inst]} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+set hold_target 2.0
+set slowed [swap_rounds hold min fast $hold_target 1000 slower hold_candidates]
 
 # Slew: the driver of each net over its limit takes a faster threshold voltage
 utl::redirectStringBegin
