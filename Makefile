@@ -301,9 +301,9 @@ signoff-eco: eco-checks
 	signoff run signoff/seg_eco.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) $(RELEASE)
 
 # A metal-only fix of the base's final layout from its spare cells (specification, Spare cells): FIX names the
-# fix, which rewires spare cells and changes no cell, then fill, stream, the scan shift simulation through its
-# netlist, and its sign-off against the frozen base. Not part of make signoff: the fix revision rehearses how a fix
-# is made and signed off.
+# fix, which rewires spare cells and changes no cell, then fill and stream; signoff-fix runs the spare check with
+# the used cells listed, the scan shift simulation through its netlist and its sign-off against the frozen base.
+# Not part of make signoff: the fix revision rehearses how a fix is made and signed off.
 FIX ?= flow/fixes/scan_hop_hold.tcl
 .PHONY: fix signoff-fix
 fix: $(BUILD)/fix_final.gds
@@ -340,6 +340,8 @@ fix-test: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
 
 signoff-fix: $(BUILD)/fix_final.gds
 	@status=0; \
+	$(MEASURE) fix_spares -- $(MAKE) --no-print-directory spares SPARES_INPUT=$(BUILD)/fix_final.odb \
+	  SPARES_REPORTS=$(BUILD)/fix/reports SPARES_USED="$$(cat $(BUILD)/fix/reports/fix_spares_used.txt)" || status=1; \
 	$(MEASURE) fix_scan_shift -- tb/scan_shift.sh $(BUILD)/fix_final.v || status=1; \
 	$(MEASURE) signoff_fix -- signoff run signoff/seg_fix.toml -j $(SIGNOFF_ALONE_CORES) || status=1; \
 	exit $$status
@@ -408,11 +410,13 @@ clock-report-test: $(CLOCK_INPUT)
 # SPARES_INPUT and SPARES_REPORTS name another revision's, and an existing database is taken as it is.
 SPARES_INPUT ?= $(BUILD)/final.odb
 SPARES_REPORTS ?= $(BUILD)/reports
+# Spare cells that a metal-only fix has taken into use (none on the base and the ECO revision)
+SPARES_USED ?=
 SPARES_CHECK := openroad -threads $(CHECK_CORES) -no_init -exit flow/check_spares.tcl 2>&1 | grep -v '^\[INFO'
 .PHONY: spares spares-test spares-stages
 spares: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
 	@mkdir -p $(SPARES_REPORTS); \
-	SEG_INPUT=$(SPARES_INPUT) $(SPARES_CHECK) | tee $(SPARES_REPORTS)/spares_check.txt || true; \
+	SEG_INPUT=$(SPARES_INPUT) SEG_SPARE_USED="$(SPARES_USED)" $(SPARES_CHECK) | tee $(SPARES_REPORTS)/spares_check.txt || true; \
 	test "$$(tail -1 $(SPARES_REPORTS)/spares_check.txt)" = "SPARE CHECK PASS"
 
 # With one whole cluster removed in the session, the check must fail and name that cluster as missing.
@@ -433,7 +437,7 @@ spares-stages:
 	@mkdir -p $(SPARES_REPORTS); summary=$(SPARES_REPORTS)/spares_stages.txt; : > $$summary; status=0; first=; first_places=; \
 	for stage in $(SPARES_STAGES); do \
 	  database=$(SPARES_FOLDER)/$$stage.odb; report=$(SPARES_REPORTS)/spares_stage_$$stage.txt; \
-	  test -f $$database || continue; \
+	  if [ ! -f $$database ]; then echo "$$stage: no database $$database, SPARE CHECK FAIL" | tee -a $$summary; status=1; continue; fi; \
 	  SEG_INPUT=$$database SEG_SPARE_SCOPE=keep $(SPARES_CHECK) > $$report || true; \
 	  kept=$$(grep -m1 '^Kept: ' $$report || echo "Kept: no count, the check did not run"); \
 	  cells=$$(echo "$$kept" | awk '{print $$2}'); first=$${first:-$$cells}; verdict=$$(tail -1 $$report); \

@@ -108,6 +108,54 @@ proc source_of {net} {
   return NULL
 }
 
+# Pins that a net reaches through buffers, other than flops' scan inputs and scan output ports
+proc functional_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach load [loads $net] {
+      if {[string match *dbBTerm* $load]} {
+        if {![string match scan_out* [$load getName]]} {
+          lappend found [$load getName]
+        }
+      } elseif {[is_buffer [$load getInst]]} {
+        lappend queue [[output_pin [$load getInst]] getNet]
+      } elseif {!([[$load getMTerm] getName] eq "SI" && [is_flop [$load getInst]])} {
+        lappend found [pin_name $load]
+      }
+    }
+  }
+  return $found
+}
+
+# A spare taken into use by a fix: a gate with an input off its tie net or an output with a load, a flop with D off
+# its tie net
+proc in_use {inst tie_output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {![is_flop $inst] && $net ne "NULL" && [llength [loads $net]]} {
+        return 1
+      }
+    } elseif {![is_flop $inst] || $pin eq "D"} {
+      if {$net eq "NULL" || [drivers $net] ne [list $tie_output]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Cells of one cluster as the flow inserts them, by the part of the name after the cluster prefix
 set expected {}
 set flop_masters {}
@@ -121,6 +169,15 @@ foreach {cell count} $spare_flops {
 }
 set tie_master ${spare_tie}_ASAP7_75t_$spare_vt
 dict set expected tie $tie_master
+
+# SEG_SPARE_USED names the spare cells that a metal-only fix has taken into use (flow/metal_fix.tcl). Each must be a
+# spare gate or flop and in use; it is held to every rule of a spare but the tied inputs and the open output.
+set used_by_fix {}
+if {[info exists ::env(SEG_SPARE_USED)]} {
+  foreach name $::env(SEG_SPARE_USED) {
+    dict set used_by_fix $name 0
+  }
+}
 
 if {[info exists ::env(SEG_SPARE_DROP)] && $::env(SEG_SPARE_DROP) ne ""} {
   set drop $::env(SEG_SPARE_DROP)
@@ -225,6 +282,7 @@ if {$scope eq "all"} {
   set inputs 0
   set gates 0
   set used 0
+  set fix_used 0
   dict for {prefix cluster} $clusters {
     set tie_output NULL
     if {[dict exists $cluster cells tie]} {
@@ -245,8 +303,23 @@ if {$scope eq "all"} {
       if {$suffix eq "tie"} {
         continue
       }
+      if {[dict exists $used_by_fix [$inst getName]]} {
+        dict set used_by_fix [$inst getName] 1
+        if {[in_use $inst $tie_output]} {
+          incr fix_used
+        } else {
+          fault listed "[$inst getName] is listed as used by a fix, but is unused"
+        }
+        continue
+      }
+      incr gates
       if {[is_spare_flop $suffix $inst]} {
         set pins [list [$inst findITerm D]]
+        set reached [functional_loads [[$inst findITerm QN] getNet]]
+        if {[llength $reached]} {
+          incr used
+          fault used "spare flop [$inst getName] QN reaches [llength $reached] pins besides scan inputs, such as [lindex $reached 0]"
+        }
       } else {
         set pins {}
         foreach iterm [$inst getITerms] {
@@ -254,7 +327,6 @@ if {$scope eq "all"} {
             lappend pins $iterm
           }
         }
-        incr gates
         set output [output_pin $inst]
         if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [loads [$output getNet]]]} {
           incr used
@@ -272,8 +344,14 @@ if {$scope eq "all"} {
       }
     }
   }
+  dict for {name seen} $used_by_fix {
+    if {!$seen} {
+      fault listed "$name is listed as used by a fix, but is no spare gate or flop"
+    }
+  }
   puts "Ties: $tied of $inputs gate inputs and flop D pins on their cluster's tie net"
-  puts "Used: $used of $gates spare gates drive a load"
+  puts "Used: $used of $gates unlisted spare gates and flops drive a load besides a chain;\
+    $fix_used of [dict size $used_by_fix] cells listed as used by a fix are in use[expr {[dict size $used_by_fix] ? ": [dict keys $used_by_fix]" : ""}]"
 }
 
 # Keep flags, places and flop masters

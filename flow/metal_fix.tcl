@@ -136,6 +136,10 @@ if {![llength $fix::used]} {
 foreach inst $fix::held {
   $inst setDoNotTouch 1
 }
+# The spare cells in use, for the spare check of the fixed layout
+set handle [open $reports/fix_spares_used.txt w]
+puts $handle [join $fix::used "\n"]
+close $handle
 
 set routed [incremental_route_end $reports]
 foreach key {added resized moved removed} {
