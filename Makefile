@@ -343,7 +343,7 @@ signoff-fix: $(BUILD)/fix_final.gds
 	$(MEASURE) fix_spares -- $(MAKE) --no-print-directory spares SPARES_INPUT=$(BUILD)/fix_final.odb \
 	  SPARES_REPORTS=$(BUILD)/fix/reports SPARES_USED="$$(cat $(BUILD)/fix/reports/fix_spares_used.txt)" || status=1; \
 	$(MEASURE) fix_scan_shift -- tb/scan_shift.sh $(BUILD)/fix_final.v || status=1; \
-	$(MEASURE) signoff_fix -- signoff run signoff/seg_fix.toml -j $(SIGNOFF_ALONE_CORES) || status=1; \
+	$(MEASURE) signoff_fix -- signoff run signoff/seg_fix.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) || status=1; \
 	exit $$status
 
 # The floorplan check on the ECO layout held to the base's pin sides must fail, and only on the event link ports.
