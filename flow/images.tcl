@@ -40,6 +40,24 @@ if {[llength $spares]} {
   lappend pictures ${prefix}_spares.png
 }
 
+# A window of the layout (SEG_IMAGE_AREA, in um) with the nets of SEG_IMAGE_NETS highlighted, for a fix's wiring
+if {[info exists ::env(SEG_IMAGE_AREA)] && $::env(SEG_IMAGE_AREA) ne ""} {
+  gui::clear_highlights -1
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+  set window $::env(SEG_IMAGE_AREA)
+  foreach name [expr {[info exists ::env(SEG_IMAGE_NETS)] ? $::env(SEG_IMAGE_NETS) : ""}] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "No net $name to highlight"
+    }
+    gui::highlight_net $name 1
+  }
+  save_image -area $window -resolution [expr {([lindex $window 2] - [lindex $window 0]) / 1200.0}] ${prefix}_window.png
+  lappend pictures ${prefix}_window.png
+}
+
 foreach picture $pictures {
   if {![file exists $picture]} {
     error "No picture in $picture"
