@@ -220,9 +220,9 @@ constraints without their input drivers and output loads. OpenSTA's
 and a port's load on top of every load in the output tables, so both are left
 to the parent. It also writes nominal arcs without the 5% OCV derates, and
 only one clock-to-output delay, the late one, which a parent would then use
-for hold as well. We therefore time every arc of the ingress and event ports
-again on the flat layout with the derates in, at the same loads, and write
-the results into two libraries. The max library has the late clock-to-output
+for hold as well. The views step therefore times every arc of the ingress and
+event ports again on the flat layout with the derates in, at the same loads,
+and writes the results into two libraries. The max library has the late clock-to-output
 delays and the min library the early ones. Setup and hold arcs serve one
 analysis each, so they are the same in both. An output pin's capacitance is
 written as zero, because its wire inside the block is already in the tables.
@@ -352,15 +352,41 @@ active-low reset from the nearest load of its reset net. The rescale
 recurrence takes no spare register (it would lengthen its two-cycle loop),
 and the ``ev_`` outputs stay driven straight from registers.
 
-*Making a fix.* On the routed base database: cut the used cells' inputs from
-their tie net and connect them and their outputs to the fix's nets, leaving
-the tie cell and the unused cells as they are; route only the changed nets
-(global route in incremental mode, then detailed route), with every other
-wire held; stream the new metal layers. A spare gate costs about 76 ps at
-30 um at SS (55 ps at 20 um), so a path needs that much setup slack, and the
-few endpoints under about 80 ps take a spare only from a nearer cluster. The
-fix is then signed off like any revision: sign-off of the patched layout
-against the frozen base (logic changes listed as the fix), the spare check
-with the used cells listed, the clock report, scan shift through every chain
-and the hand-off views rebuilt. The flow has no stage for a metal-only fix
-yet, and no fix has been rehearsed on this layout.
+*Making a fix.* ``make fix FIX=flow/fixes/NAME.tcl`` runs
+``flow/metal_fix.tcl`` on the base's final database. The fix file takes spare
+cells into use and rewires them: ``fix::take_spare NAME`` cuts a spare's tied
+inputs from its cluster's tie net and stops unless the cell is an unused spare
+gate or flop (inputs on the tie net, gate output open, flop D tied), and
+``fix::insert_buffer SPARE DRIVER LOADS NET`` puts a spare buffer between a
+driver pin and some of its loads on a new net. The stage stops if any cell is
+added, removed, resized or moved, routes only the nets whose pins changed
+(global route in incremental mode, then detailed route), puts every clock
+net's saved wire back and stops if the router moved one, writes the list of
+used spares to ``build/seg/fix/reports/fix_spares_used.txt``, and times the
+fix's endpoints on extracted wires at SS and FF
+(``build/seg/fix/reports/fix_summary.txt``). Fill and streaming follow, into
+``build/seg/fix_final.*``. ``make signoff-fix`` then runs the spare check with
+the used cells listed, the scan shift simulation through the fixed netlist and
+``signoff run signoff/seg_fix.toml``, whose frozen items against the base
+include ``base_layers`` (the same cells in the same places, fill too) and
+``logic`` (only buffers, sizes, inverter pairs and swaps of like pins may
+differ). That configuration suits a timing fix. A functional fix comes with
+its RTL change: its synthesis netlist becomes ``files.synth``, and the changed
+logic is listed in its ``[frozen]`` entry. ``make fix-test`` shows the stage
+stopping on five bad fixes (a cell that is no spare, a spare taken twice, a
+spare already in use, a load that is not on the driver's net, and a fix that
+takes no spare). A spare gate costs about 76 ps at 30 um at SS (55 ps at
+20 um), so a path needs that much setup slack, and the few endpoints under
+about 80 ps take a spare only from a nearer cluster. The flow has no target yet for
+the hand-off views of a fixed layout.
+
+*Rehearsal.* One fix has been made, on run 11's base (Run 11 record): the
+spare buffer ``spare_c130_bufx2_0`` between ``spare_c132_sdfhx1_0/QN`` and
+``spare_c130_sdfhx1_1/SI``, the base's thinnest hold path at FF. No cell
+changed, three nets were routed again, every clock wire stayed, and the
+endpoint's hold slack at FF went from +0.7 to +23.8 ps on the stage's
+extracted wires. The stage took 34 minutes and 26.7 GB, nearly all of it the
+router's, although only three nets changed. Sign-off of the
+fixed layout (``signoff/seg_fix.toml``) passed every frozen item against the
+base, ``base_layers`` among them, and every other check but ``rtl``, which
+stands open on the same ``tool:`` item as the base's.

@@ -548,7 +548,8 @@ resize one, and none removes a register. The routed-layout repair, which may
 change a scan flop's Vt, leaves the spare cells out. A check on each
 revision's final layout counts every cluster and its mix, every input tied,
 every spare kept and unused (no revision of release 1.1 uses a spare: the ECO
-revision's change is made on every layer), every spare register clocked from
+revision's change is made on every layer), no spare register's QN on any pin
+but a scan input, every spare register clocked from
 a leaf and on a chain, and the largest distance from any row point to a
 complete cluster, against the figures of this section.
 
@@ -556,7 +557,7 @@ Clock tree
 ----------
 
 ``clk`` enters on the west edge at the middle band. The insertion delay must
-stay within 350 ps at SS on both clocks, and we plan 330 ps: 90 ps from the
+stay within 350 ps at SS on both clocks, and the plan is 330 ps: 90 ps from the
 port to the channels, 140 ps along them and 100 ps from a tap through its
 clock gate and leaves to the registers, with the SRAM clock pins counted in
 the leaf load.

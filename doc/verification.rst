@@ -163,8 +163,8 @@ shift mode too (the same path as the functional mode's worst hold at FF).
 Sign-off's checks of the bench
 ------------------------------
 
-We ran ``signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants
--j 4`` on commit 226a55c, then again with the buffer check and the new
+``signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants
+-j 4`` ran on commit 226a55c, then again with the buffer check and the new
 backpressure case. Both runs passed every check that they ran.
 
 =================================  ======================  ======================
@@ -190,10 +190,9 @@ a configuration or reserved packet goes to the packet's own beat, not the one
 after it) is now caught. It leaves that beat in the burst buffer until the next
 burst's beats are read, so a buffer that fills behind a configuration packet
 takes 127 beats, not 128. The backpressure run fails on it at its first stall.
-The three survivors left change nothing at the ports. For each, we patched a
-copy of the RTL outside the repository and compared ``in_ready``, ``ev_valid``
-and ``ev_data`` cycle by cycle in all 12 runs with those of the design, and
-they were identical.
+The three survivors left change nothing at the ports. For each, a copy of the RTL
+patched outside the repository gave ``in_ready``, ``ev_valid`` and
+``ev_data`` identical cycle by cycle to the design's in all 12 runs.
 
 * ``seg_activity`` keeps the pipeline's clock gate open (``smp_valid`` stuck
   at 1 in the gate's enable). Only power changes. The specification leaves
@@ -259,6 +258,33 @@ clocked at the port, a select driven from elsewhere, a broken QN and, in
 distance only to 28.9 um, so the test is caught by the missing cluster, not by
 the distance.
 
+Run 10 and run 11 ran the check as it stood at their commits, which read a
+spare flop's QN only for reaching a chain: a QN that also drove a functional
+pin would have passed. Since commit 6004078 the check follows each spare
+flop's QN through buffers and fails where it reaches any pin other than a
+flop's scan input or a scan output port. On a copy of run 10's final layout
+with ``spare_c010_sdfhx1_0``'s QN moved onto ``spare_c010_nand2x1_0/A`` it
+failed and named that pin; on run 11's final layouts of both revisions,
+run by hand after the run, it passed (0 of 2,516 spare gates and flops drive
+a load besides a chain). ``SEG_SPARE_USED`` (``SPARES_USED`` in make) lists
+the spares that a metal-only fix uses: each must be a spare gate or flop and
+in use, and it is held to every rule but the tied inputs and open output.
+Listing an unused spare and a clock buffer failed the check, naming both.
+``spares-stages`` skipped a stage whose database was missing; it now fails
+there.
+
+Metal-only fix stage
+--------------------
+
+``make fix-test`` runs the fix stage (``flow/metal_fix.tcl``) on the base's
+final layout with five bad fixes from ``tests/fixes``: a clock buffer taken as
+a spare, a spare buffer taken twice, a spare buffer whose input is already
+off its tie net, a load that is not on the driver's net, and a fix that takes
+no spare. Each must stop the stage before routing with its own message and
+write no database. It passed on run 10's and run 11's final layouts; with the
+stage's taken-twice guard removed it failed, since the stage then stopped on
+the in-use guard instead.
+
 The spare registers are on the chains, so the scan shift simulation shifts
 through them (15,056 scan flops on the chains in run 10), and LVS and
 ``equiv`` read them as part of the netlist; both passed. Sign-off's ``rtl``
@@ -304,12 +330,20 @@ Known weaknesses
   slip of one link cycle passes and one of two fails.
 * Sign-off's ``rtl`` check does not serve a netlist with spare registers
   (Spare cells); it stands open in ``signoff/pending``.
-* Hold at FF is +0.7 ps in run 10, on a scan hop between two spare flops of
-  neighbouring clusters; the routed repair leaves spare cells out of its Vt
-  swaps, and the tree and global route repair left it under their margin.
-* No metal-only fix has been rehearsed on the spare cells: the recipes of the
-  specification (a gate at 30 um, an enabled register with reset) are worked
-  by hand, not timed on extracted wires or simulated.
+* Hold at FF is +0.7 ps in runs 10 and 11, on a scan hop between two spare
+  flops of neighbouring clusters; the routed repair leaves spare cells out of
+  its Vt swaps, and the tree and global route repair left it under their
+  margin. On the rehearsed fix revision that endpoint reads +23.8 ps in the
+  fix stage's timing, and sign-off's worst hold at FF is +4.5 ps on the next
+  path; the base and the ECO revision keep +0.7 ps.
+* One metal-only fix has been rehearsed (Run 11 record): a spare buffer on a
+  scan path, which changes no function. The specification's recipes for a
+  spare gate at 30 um and for an enabled register with reset are worked by
+  hand, not made, timed on extracted wires or simulated, and no functional fix
+  with its RTL change has been taken through sign-off.
+* The spare check counts a cluster as complete by its cells, whether a fix
+  uses some of them or not, so the largest distance to a cluster does not
+  grow as spares are used.
 * The buffer check takes a packet whose header the reader has read ahead as
   still held in the buffer. The interface implies this (the buffer is full
   until a packet has been read) but does not say it.

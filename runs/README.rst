@@ -19,6 +19,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 08   6af9c1b  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
 09   10aec7a  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
 10   55e514e  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
+11   c9dbd02  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -38,9 +39,13 @@ register timed in shift mode, and the design of release 1.0.1; its layouts
 equal run 08's (Run 09 record). Run 10 is the same from 55e514e, with spare
 cells in the base and the tree and repair changes of release 1.1; both
 revisions failed sign-off on ``rtl`` alone, which the spare registers defeat
-(Run 10 record), so it is not a release. ``signoff.csv`` holds run 10's
-figures of both revisions (``seg`` and ``seg_eco``), written by ``signoff run
---record``; run 09's, of release 1.0.1, are in the file at commit 8288abd.
+(Run 10 record), so it is not a release. Run 11 is the same from c9dbd02,
+with the ECO stage keeping every clock wire; its base layout equals run 10's
+byte for byte, and both revisions stand open on ``rtl`` alone, a ``tool:``
+item, so it is not a release either (Run 11 record). ``signoff.csv`` holds
+run 11's figures of both revisions (``seg`` and ``seg_eco``), written by
+``signoff run --record``; run 09's, of release 1.0.1, are in the file at
+commit 8288abd.
 
 Run 06's figures are the flow's own at global route, with the flow's extra
 30 ps of hold uncertainty at the SRAM clock pins, and its DRC count is the
@@ -57,11 +62,12 @@ run  commit   stage                        base        SS setup  FF hold    chan
 08   6af9c1b  routed, signed off (run 08)  run 08      +137.2    +46.7      139
 09   10aec7a  routed, signed off (run 09)  run 09      +137.2    +46.7      139
 10   55e514e  routed, sign-off failed      run 10      +117.7    +57.8      140
+11   c9dbd02  routed, sign-off open        run 11      +117.7    +57.8      140
 ===  =======  ===========================  ==========  ========  =========  =======
 
 Event link slacks are the worst of its 260 paths, the ECO stage's own timing:
 global route for run 01, extracted wires after the incremental route for runs
-02, 08, 09 and 10 (ECO run 01 and 02 records, Run 08, Run 09 and Run 10
-records).
+02, 08, 09, 10 and 11 (ECO run 01 and 02 records, Run 08, Run 09, Run 10 and
+Run 11 records).
 
-RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 10 use it.
+RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 11 use it.

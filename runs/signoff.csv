@@ -20,11 +20,25 @@ seg_eco,die_area_um2,115668
 seg_eco,eco_cells_pct,0.189399
 seg_eco,excepted_endpoints,92
 seg_eco,exceptions,6
-seg_eco,hold_slack_ns,0.000721
+seg_eco,hold_slack_ns,0.00067
 seg_eco,max_delays_ns,1.111
 seg_eco,period_ns,1.111
 seg_eco,power_mw,116.184
-seg_eco,setup_slack_ns,0.022653
+seg_eco,setup_slack_ns,0.022691
 seg_eco,synth_cells,66019
 seg_eco,timed_endpoints,61890
 seg_eco,wire_length_um,480390
+seg_fix,bench_burst_cycles,68
+seg_fix,cell_area_um2,11733.3
+seg_fix,core_area_um2,112574
+seg_fix,die_area_um2,115668
+seg_fix,excepted_endpoints,92
+seg_fix,exceptions,6
+seg_fix,hold_slack_ns,0.004508
+seg_fix,max_delays_ns,1.111
+seg_fix,period_ns,1.111
+seg_fix,power_mw,116.161
+seg_fix,setup_slack_ns,0.022691
+seg_fix,synth_cells,66019
+seg_fix,timed_endpoints,61890
+seg_fix,wire_length_um,473327

@@ -16,10 +16,10 @@ the north half of the east edge, their budgets tighten to 555 ps, and only
 buffers, sizes and placement change on the event link's paths, with the clock
 trees, macros and every other pin as they were.
 
-<img src="runs/images/10-readme.png" width="160" alt="base revision, routed layout of run 10, signal wires">
-<img src="runs/images/10-eco-readme.png" width="160" alt="ECO revision, routed layout of run 10, signal wires">
+<img src="runs/images/11-readme.png" width="160" alt="base revision, routed layout of run 11, signal wires">
+<img src="runs/images/11-eco-readme.png" width="160" alt="ECO revision, routed layout of run 11, signal wires">
 
-Base revision (left) and ECO revision (right) of run 10: signal wiring of the
+Base revision (left) and ECO revision (right) of run 11: signal wiring of the
 routed layouts; the ECO's event link pins stand at the top of the east edge.
 
 **Status: release 1.0.1 is the signed-off release; release 1.1 is not
@@ -29,29 +29,31 @@ with every register clocked and timed in scan shift mode (Run 09 record). It
 still builds from that commit.
 
 This commit holds release 1.1's design: spare cells in the base for
-metal-only fixes, with the margins won back. Run 10 was one clean, unattended
-`make signoff RECORD=--record` of commit 55e514e from an empty build folder,
-in 2 h 55 min with at most 30.2 GB in use (Run 10 record). It did not sign
-off:
+metal-only fixes, with the margins won back. Run 11 was one clean, unattended
+`make signoff RECORD=--record` of commit c9dbd02 from an empty build folder,
+in 2 h 44 min with at most 29.0 GB in use, and `make` ended with status 0
+(Run 11 record). It did not sign off:
 
-- `SIGNOFF FAIL seg` (27 passed) and `SIGNOFF FAIL seg_eco` (28 passed), each
-  on `rtl` alone. With the 296 spare flops in the netlist, sign-off's
+- `SIGNOFF OPEN seg` (28 passed) and `SIGNOFF OPEN seg_eco` (29 passed), each
+  open on `rtl` alone. With the 296 spare flops in the netlist, sign-off's
   RTL-to-netlist check reads 705 of 16,150 registers' next states as
   differing and leaves 401 registers without a partner, none of them a
   spare; the same layout with the spare flops taken off the chains (or the
-  spare cells removed) passes it,
-  and `equiv` (netlist against synthesis netlist) passes on both revisions.
-  The items are listed in `signoff/pending` with reasons that start with
-  `tool:`; the project's spare check stands in, which shows every spare input
-  tied, every spare output open and every spare flop's output only on scan
-  inputs. Since only `SIGNOFF PASS` is signed off, release 1.1 waits for the
-  command to serve a netlist with spare registers.
-- The base's own checks stopped in the scan enable check's failing test,
-  which picked a spare flop and crashed on its dont_touch tie net. Commit
-  e43a0d3 fixes the test; the check and its test pass when run by hand on run
-  10's layout, which is not a clean run.
+  spare cells removed) passes it, and `equiv` (netlist against synthesis
+  netlist) passes on both revisions. The items are listed in
+  `signoff/pending` with reasons that start with `tool:`; tried again before
+  run 11 with the installed sign-off (1.6d, the version of run 10), they
+  failed alike. The project's spare check stands in: every spare input tied,
+  every spare gate output open, and (since commit 6004078, run by hand on run
+  11's layouts) no spare flop output on any pin but a scan input. Since only
+  `SIGNOFF PASS` is signed off, release 1.1 waits for the command to serve a
+  netlist with spare registers.
+- `signoff run --release` on both revisions of run 11: `SIGNOFF FAIL seg`
+  (29 passed) and `SIGNOFF FAIL seg_eco` (30 passed), each failing on `rtl`
+  alone, since the release bars take no pending item.
+- Every own check passed on both revisions, the spare check among them.
 
-What release 1.1 changes from 1.0.1, and why (Run 10 record):
+What release 1.1 changes from 1.0.1, and why (Run 10 and Run 11 records):
 
 - Once the base layers are ordered, every fix is made in metal, and a base
   without spare cells can take none. 148 clusters of 18 LVT cells (two scan
@@ -66,38 +68,40 @@ What release 1.1 changes from 1.0.1, and why (Run 10 record):
   repair setup with a 20 ps margin. `clk` insertion delay at SS went from
   349.6 to 340.9 ps (base) and from 349.8 to 341.1 ps (ECO), against an aim of
   340 ps and the limit of 350 ps: large taps are split and each spine span
-  feeds its taps through a span buffer. The aim is missed by 0.9 and 1.1 ps;
-  what limits it now is one clock-gate copy of 412 registers under three
-  levels of buffers.
+  feeds its taps through a span buffer. In run 11 both revisions read
+  340.9 ps: the aim is missed by 0.9 ps, and what limits it now is one
+  clock-gate copy of 412 registers under three levels of buffers.
 - Hold at FF fell from +4.0 to +0.7 ps, on a scan hop between two spare flops.
+  A metal-only fix of that path was rehearsed with the fix stage (below).
 - The ECO revision moved the clock's insertion by 0.2 ps with a frozen tree.
   Its route wrote the clock nets' wires back without their non-default rule
   (same shapes), and its rerouted event link nets couple to the north-east
   spine. Since commit 1d30d76 the ECO stage puts the saved clock wires back and
-  stops if the router moved one; rerun on run 10's base, every clock net's
-  wiring equals the base's and the insertion is the base's 340.9 ps at SS.
-  That rerun is not signed off, and run 10 predates it.
+  stops if the router moved one. In run 11 every one of the 1,453 clock nets'
+  wiring equals the base's, and the ECO's insertion is the base's 340.9 ps at
+  SS; the coupling of the rerouted nets remains (+0.4 ps on the latest sink
+  at FF).
 
 **RTL freeze.** The RTL is frozen at commit 2435806: `rtl/` and `design.json`
-have not changed since, and runs 04 to 10 use it. From here on an RTL change
+have not changed since, and runs 04 to 11 use it. From here on an RTL change
 needs a reason from a report, a review or a failing test, written in its commit
 message, and CI runs coverage.
 
 ## Targets
 
-Figures of both revisions are run 10's (commit 55e514e, not signed off:
-Status above); run 09's, of the signed-off release 1.0.1, follow each in
+Figures of both revisions are run 11's (commit c9dbd02, not signed off:
+Status above; its base layout equals run 10's); run 09's, of the signed-off release 1.0.1, follow each in
 brackets where they differ. Sign-off's figures are at 5% OCV on extracted
 parasitics; insertion delays come from the project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL on `rtl` only, listed as `tool:` (1.0.1: PASS) | FAIL on `rtl` only, listed as `tool:` (1.0.1: PASS) |
-| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +22.7 ps (+1.5); TT +288.8, FF +427.7 | +22.7 ps (+1.5); TT +222.1, FF +282.4 |
+| sign-off | SIGNOFF PASS | OPEN on `rtl` only, listed as `tool:` (1.0.1: PASS) | OPEN on `rtl` only, listed as `tool:` (1.0.1: PASS) |
+| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +22.7 ps (+1.5); TT +288.8, FF +427.7 | +22.7 ps (+1.5); TT +222.1, FF +280.6 |
 | hold at FF | >= 0 | +0.7 ps (+4.0); SS +18.5, TT +12.1 | +0.7 ps (+4.0); SS +18.5, TT +12.1 |
-| scan shift at 100 MHz | setup and hold >= 0, every register | 15,073 of 15,073 register clock pins timed; setup +487.7 / +628.2 / +706.9 ps, hold +18.5 / +12.1 / +1.0 ps at SS / TT / FF | 15,073 of 15,073 timed; setup +486.4 / +628.7 / +706.8 ps, hold +18.5 / +12.1 / +1.1 ps |
-| event link budgets | base 444 ps, ECO 555 ps | output setup +412.3 ps at SS (+416.1) | output setup +235.5 ps at SS (+236.1); the ECO stage's own: setup +117.7 / +294.3 ps, hold +147.9 / +57.8 ps at SS / FF |
-| ECO change | at most 3% of the base's cells | -- | 140 cells (8 added, 2 resized, 130 moved), 0.189% by sign-off; no spare cell among them; 268 nets rerouted by the ECO stage |
+| scan shift at 100 MHz | setup and hold >= 0, every register | 15,073 of 15,073 register clock pins timed; setup +487.7 / +628.2 / +706.9 ps, hold +18.5 / +12.1 / +1.0 ps at SS / TT / FF | 15,073 of 15,073 timed; setup +486.9 / +628.8 / +705.1 ps, hold +18.5 / +12.1 / +1.0 ps |
+| event link budgets | base 444 ps, ECO 555 ps | output setup +412.3 ps at SS (+416.1) | output setup +235.1 ps at SS (+236.1); the ECO stage's own: setup +117.7 / +294.3 ps, hold +147.9 / +57.8 ps at SS / FF |
+| ECO change | at most 3% of the base's cells | -- | 140 cells (8 added, 2 resized, 130 moved), 0.189% by sign-off; no spare cell among them; 268 nets rerouted by the ECO stage (sign-off counts 271), every clock net's wiring as in the base |
 | spare cells | clusters within 30 um of every row point (Spare cells) | 148 clusters, 2,664 cells, 343.1 um2 (2.92% of cell area); largest distance 27.0 um | the base's, unchanged and unused |
 | throughput | <= 68 cycles a burst | 68 | 68 |
 | cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,019 synthesised, 76,758 placed (73,918) | 76,766 placed (73,926) |
@@ -105,13 +109,42 @@ parasitics; insertion delays come from the project's clock report.
 | starting utilisation | 52% | 52.0% (54.6% with the tree, repair and spares) | 54.6% |
 | outline | about twice as tall as wide, die area <= 116,000 um2 | 237.2 x 474.7 um core, 115,668 um2 die | the base's |
 | SLVT share | <= 35% of cells | 7.8% (LVT 28.2%, RVT 64.0%) | 7.8% (LVT 28.2%, RVT 63.9%) |
-| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | clk 340.9 ps at SS (349.6; mean 307.6), 244.9 ps at FF; link_clk 195.2 / 129.6 ps | clk 341.1 ps at SS (349.8; mean 307.8), 245.6 ps at FF; link_clk 195.3 / 129.6 ps |
+| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | clk 340.9 ps at SS (349.6; mean 307.6), 244.9 ps at FF; link_clk 195.2 / 129.6 ps | clk 340.9 ps at SS (349.8; mean 307.7), 245.3 ps at FF; link_clk 195.2 / 129.6 ps |
 | static IR drop | <= 2% per rail | VDD 1.73%, VSS 0.95% (1.85%, 1.07%) | VDD 1.73%, VSS 0.95% |
 | routing | clean | 0 router violations | 0 router violations |
 | LVS (trace of the GDS) | clean | passed | passed |
 | DRC (kit deck) | no class beyond a stock block's | none, on the windows that sign-off samples | none |
 
 Each run's record in `runs/` names its commit.
+
+## Known weaknesses
+
+- Sign-off's `rtl` check does not serve a netlist whose spare registers sit
+  on the scan chains; its items stand open as `tool:` rows in
+  `signoff/pending` (Status above), and release 1.1 is not signed off.
+- `clk` insertion delay at SS is 340.9 ps against the aim of 340 ps (limit
+  350 ps), set by one clock-gate copy of 412 registers (Run 11 record).
+- Hold at FF is +0.7 ps on both revisions, on a scan hop between two spare
+  flops, which the routed repair leaves alone; the rehearsed fix widens it on
+  its own revision only (Run 11 record).
+- One metal-only fix has been rehearsed, a spare buffer on a scan path; no
+  functional fix with its RTL change, and neither of the specification's
+  recipes for a spare gate or an enabled register, has been made (Budgerigar-SEG
+  verification, Known weaknesses).
+- The Liberty views are given for an ideal transition at the input pins; flat
+  timing with the parent's own driver is the reference where that matters
+  (integration notes, Hand-off views).
+- The bound on how soon `in_ready` rises is checked only in the backpressure
+  run (Budgerigar-SEG verification, Known weaknesses).
+- Three surviving mutants are argued to change nothing at the ports, by
+  patched copies run outside the repository, not by proof (Budgerigar-SEG
+  verification, Sign-off's checks of the bench).
+- The ECO and fix stages' detailed router judges the kept wires of the clock
+  nets by the LEF's spacing with their non-default rules set aside, and the
+  saved clock wires are put back after it (ECO run 02 and Run 11 records).
+- The incremental route that `route_buffer` would use has run only in the
+  ECO stage and the fix rehearsal; `route_buffer` itself found no miss in
+  runs 10 and 11.
 
 ## Layout of the repository
 
@@ -168,8 +201,9 @@ without a clock arrival, and `clock-report-test` shows it failing on release
 1.0's shift constraints), `flow-clocks` (every register is clocked under the
 constraints as the flow's stages read them, and a held scan enable stops
 them), the scan shift simulation through every chain of the final netlist,
-the spare check (clusters, mix, ties, keep flags, leaf clocks, chains and the
-largest distance to a cluster, with `spares-test`, in which a removed cluster
+the spare check (clusters, mix, ties, unused outputs, spare flop outputs on
+scan inputs alone, keep flags, leaf clocks, chains and the largest distance to
+a cluster, with `spares-test`, in which a removed cluster
 fails, and `spares-stages` on every saved stage on the base), the floorplan
 and scan check against each revision's pin sides (with `floorplan-test`, in
 which the ECO layout fails against the base's), the scan
@@ -183,18 +217,26 @@ peak resident memory of its process tree to `build/seg/reports/memory.tsv`
 (`flow/peak_memory.py`, sampled once a second), and `make signoff` prints the
 table at the end.
 
-In run 10, from a clean checkout on this machine, the base took 89 minutes to
-its GDS (detailed route 67 minutes, 25.7 GB), and the three sign-off phases
-84 minutes: the ECO stage 35 minutes (27.9 GB) beside the base's views and own
-checks (24 minutes, 1.7 GB at most), the base's sign-off 30 minutes (25.2 GB)
-beside the ECO's views and own checks (24 minutes), and the ECO's sign-off 18
-minutes on fourteen cores (30.2 GB). The whole run took 2 h 55 min, and no
-step or phase held more than 30.2 GB (Run 10 record, which lists every step).
+In run 11, from a clean checkout on this machine, the base took 85 minutes to
+its GDS (detailed route 65 minutes, 25.3 GB), and the three sign-off phases
+78 minutes: the ECO stage 35 minutes (28.0 GB) beside the base's views and own
+checks (22 minutes, 1.7 GB at most), the base's sign-off 27 minutes (23.7 GB)
+beside the ECO's views and own checks (20 minutes), and the ECO's sign-off 16
+minutes on fourteen cores (29.0 GB). The whole run took 2 h 44 min, and no
+step or phase held more than 29.0 GB (Run 11 record, which lists every step).
 The memory figures are samples taken once a second of the resident sizes
 summed over a step's processes: a peak shorter than a second can be missed,
 and pages that processes share are counted once for each. Each stage runs in
 the background of its recipe so that it can be watched; whether an interrupt
 of make stops a running stage was not tried.
+`make fix FIX=flow/fixes/NAME.tcl` makes a metal-only fix of the base's
+final layout from its spare cells (`flow/metal_fix.tcl`: no cell added,
+removed, resized or moved, only the changed nets routed, every clock wire
+held), and `make signoff-fix` checks it: the spare check with the used cells
+listed, the scan shift simulation and `signoff/seg_fix.toml`, which holds the
+base layers frozen. `make fix-test` shows the stage stopping on five bad
+fixes. Neither is part of `make signoff` (integration notes, Spare cells and
+metal-only fixes).
 `make views` writes the hand-off views of each
 revision into `build/seg/views/REVISION` (LEF, netlist, SPEF per corner,
 Liberty for max and min analysis at SS and FF, SDC of both modes) and checks
