@@ -28,8 +28,12 @@ records (tag `release-1.0.1`, landed at 8288abd): both revisions signed off,
 with every register clocked and timed in scan shift mode (Run 09 record). It
 still builds from that commit.
 
-This commit holds release 1.1's design: spare cells in the base for
-metal-only fixes, with the margins won back. Run 11 was one clean, unattended
+Release 1.1's design, spare cells in the base for metal-only fixes with the
+margins won back, is that of commit c9dbd02. Later commits add the fix stage
+(`make fix`), a stricter spare check and the records; of the stages that
+build the two revisions they change only the routed repair's loop, rewritten
+to give the same swaps on run 09's and run 10's routed databases. Run 11 was
+one clean, unattended
 `make signoff RECORD=--record` of commit c9dbd02 from an empty build folder,
 in 2 h 44 min with at most 29.0 GB in use, and `make` ended with status 0
 (Run 11 record). It did not sign off:
