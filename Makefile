@@ -359,9 +359,39 @@ floorplan-test: $(BUILD)/eco_final.odb
 # The project's own checks of the targets that sign-off does not measure
 .PHONY: own-checks final-floorplan vt-mix clock-report-test
 own-checks:
-	@status=0; for check in clock-report clock-report-test spares spares-test spares-stages flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix; do \
+	@status=0; for check in clock-report clock-report-test spares spares-test spares-stages flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix rtl-hold-test; do \
 	  $(MEASURE) $$check -- $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
+
+# The sign-off configurations hold every scan master's SI at 0 with scan_en in the rtl check. Each faulted copy of
+# the final layout (tests/rtl_hold_fault.tcl) must still fail that check, on its registers item and naming the
+# faulted register: one functional register's scan enable tied high, and a spare flop's QN on a functional
+# register's D pin. Sign-off's report of each run is kept in $(BUILD)/rtl_fault/NAME/signoff.
+RTL_FAULTS := se_high spare_qn
+RTL_FAULT_REGISTER := u_config.burst_count[1]
+.PHONY: rtl-hold-test
+rtl-hold-test: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
+	@mkdir -p $(BUILD)/rtl_fault; status=0; \
+	for fault in $(RTL_FAULTS); do \
+	  copy=$(BUILD)/rtl_fault/$$fault; rm -rf $$copy.odb $$copy.gds $$copy; \
+	  SEG_FAULT=$$fault SEG_INPUT=$(BUILD)/final.odb SEG_OUTPUT=$$copy.odb openroad -threads 1 -no_init -exit \
+	    tests/rtl_hold_fault.tcl > $$copy.log 2>&1 || { echo "rtl-hold-test $$fault: FAIL, no faulted copy ($$copy.log)"; status=1; continue; }; \
+	  ln -s $(abspath $(BUILD)/final.gds) $$copy.gds; \
+	done; \
+	for fault in $(RTL_FAULTS); do \
+	  [ -e $(BUILD)/rtl_fault/$$fault.odb ] || continue; \
+	  signoff run signoff/seg.toml --only rtl -D layout=rtl_fault/$$fault --out $(BUILD)/rtl_fault/$$fault/signoff \
+	    >> $(BUILD)/rtl_fault/$$fault.log 2>&1 & \
+	done; wait; \
+	for fault in $(RTL_FAULTS); do \
+	  report=$(BUILD)/rtl_fault/$$fault/signoff/report.json; \
+	  [ -e $(BUILD)/rtl_fault/$$fault.odb ] || continue; \
+	  $(PYTHON) -c 'import json, sys; item = {i["name"]: i for i in json.load(open(sys.argv[1]))["checks"]["rtl"]["items"]}["registers"]; \
+	    sys.exit(0 if item["status"] == "fail" and sys.argv[2] in item["text"] else 1)' $$report '$(RTL_FAULT_REGISTER)' \
+	    && echo "rtl-hold-test $$fault: rtl fails as it must ($$(grep -o 'fail registers: [^:]*: [^,]*' $(BUILD)/rtl_fault/$$fault.log | head -1))" \
+	    || { echo "rtl-hold-test $$fault: FAIL, the rtl check did not fail on $(RTL_FAULT_REGISTER) ($$report)"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "RTL HOLD TEST PASS" || echo "RTL HOLD TEST FAIL"; exit $$status
 
 # The functional constraints cut scan_in and scan_out on the claim that scan_en alone drives every test enable.
 # scan-enable-test shows the check failing on databases with one connection broken.

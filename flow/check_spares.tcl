@@ -639,6 +639,75 @@ if {$scope eq "all"} {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance $nearest]
     }
   }
+
+  # Reach, a figure that judges nothing: a spare serves a fix only near logic that the fix could join, and the
+  # distance above is measured from row points, logic or not. Functional cells are the standard cells that are
+  # neither spares nor tap, fill, decap or tie cells; distances are Manhattan, between the cells' and the clusters'
+  # middles, as above. Counted: complete clusters with no functional cell within the distance limit, and
+  # functional cells with no complete cluster within it (the measure from logic, not from rows).
+  set limit [expr {$spare_max_distance * $dbu}]
+  set bin [expr {int($limit)}]
+  set cluster_bins {}
+  foreach middle $middles {
+    lassign $middle cx cy prefix
+    dict lappend cluster_bins [expr {int($cx) / $bin}],[expr {int($cy) / $bin}] $middle
+  }
+  set reached {}
+  set functional 0
+  set unserved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_c* [$inst getName]] \
+        || [regexp {^(TAPCELL|FILLER|FILL|DECAP|TIEHI|TIELO)} [$master getName]]} {
+      continue
+    }
+    incr functional
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set bx [expr {int($x) / $bin}]
+    set by [expr {int($y) / $bin}]
+    set served 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {![dict exists $cluster_bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+          continue
+        }
+        foreach middle [dict get $cluster_bins [expr {$bx + $dx}],[expr {$by + $dy}]] {
+          lassign $middle cx cy prefix
+          set d [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$d <= $limit} {
+            if {![dict exists $reached $prefix] || $d < [dict get $reached $prefix]} {
+              dict set reached $prefix $d
+            }
+            set served 1
+          }
+        }
+      }
+    }
+    if {!$served} {
+      incr unserved
+    }
+  }
+  set lonely [lmap middle $middles {
+    expr {[dict exists $reached [lindex $middle 2]] ? [continue] : [lindex $middle 2]}
+  }]
+  puts [format "Reach: %d of %d complete clusters have no functional cell within %.1f um%s;\
+    %d of %d functional cells have no complete cluster within it (figures, not judged)" \
+    [llength $lonely] [llength $middles] $spare_max_distance \
+    [expr {[llength $lonely] ? " ([join [lrange $lonely 0 9] {, }][expr {[llength $lonely] > 10 ? " and more" : ""}])" : ""}] \
+    $unserved $functional]
+  set bands {5 0 10 0 20 0 30 0}
+  foreach d [dict values $reached] {
+    foreach band [dict keys $bands] {
+      if {$d <= $band * $dbu} {
+        dict incr bands $band
+        break
+      }
+    }
+  }
+  puts "Reach: complete clusters by their nearest functional cell, within 5, 10, 20 and 30 um:\
+    [join [dict values $bands] {, }] (figures, not judged)"
 }
 
 if {[dict size $faults]} {

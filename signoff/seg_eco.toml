@@ -48,10 +48,10 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFHx1_ASAP7_75t_L/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and the chains are stitched after placement"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched after placement; in functional mode (scan_en = 0) no scan input reaches a register's next state, so every scan master's SI (SDFHx1, the only scan master of the final netlists) is held at 0 too, which takes the spare flops on the chains out of the functional registers' fan-in; make rtl-hold-test shows the check failing with the holds in on two faulted copies"
 
 # Crossings
 [[crossing]]
