@@ -239,3 +239,57 @@ worked by hand from the specification; nothing was timed or simulated for it.
        which the base revision needs once its layers are ordered; written in
        the specification.
      - This table.
+
+Release 1.1 sign-off
+--------------------
+
+Release 1.1's candidate was reviewed from its run record (run 11), its
+pictures, the open items of its sign-off and the fix stage, with no flow run,
+and four findings carried on. Each is covered by a run of release 1.1's sign-off
+(Run 12 record) or listed among the known weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sign-off's ``rtl`` check failed on both revisions and the rehearsed
+       fix (705 registers and 48 SRAM inputs read as differing), because the
+       spare flops' QN sits in functional registers' scan inputs, and the one
+       setting of the check that fits that case had not been tried.
+     - high
+     - With ``scan_en`` at 0 no scan input reaches a next state, so every
+       scan master's SI (``SDFHx1_ASAP7_75t_L/SI``) is held at 0 as well in
+       the ``[[inserted]]`` tables. The spare flops stay on their chains.
+     - ``--only rtl`` on run 11's layouts of both revisions and the fix (6 of
+       6 on each); ``make rtl-hold-test`` (two faulted copies fail with the
+       holds in); run 12.
+   * - R2
+     - Clusters stand where no logic is: the distance is measured from every
+       row point, so the channels between the SRAM columns and the margins
+       carry as many clusters as the middle band.
+     - medium
+     - Kept for this base. The spare check prints the clusters with no
+       functional cell within 30 um and the functional cells with no cluster
+       within it; the next base should judge its clusters from every
+       functional cell (Budgerigar-SEG specification, Spare cells).
+     - The spare check's reach figures in run 12; README, Known weaknesses.
+   * - R3
+     - Hold at FF is +0.7 ps on a scan hop between two spare flops, and
+       ``clk`` insertion at SS is 340.9 ps against the aim of 340 ps.
+     - low
+     - Both pass their limits; no base change. Listed.
+     - The clock report and sign-off's hold in run 12.
+   * - R4
+     - Run 11's ``make signoff`` ran the spare check of its own commit,
+       without the rule that a spare flop's QN reaches scan inputs only,
+       which ran by hand afterwards.
+     - medium
+     - The clean run of release 1.1 runs the stricter check in ``make
+       signoff``.
+     - Run 12's own checks on both revisions.

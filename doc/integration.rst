@@ -389,4 +389,6 @@ extracted wires. The stage took 34 minutes and 26.7 GB, nearly all of it the
 router's, although only three nets changed. Sign-off of the
 fixed layout (``signoff/seg_fix.toml``) passed every frozen item against the
 base, ``base_layers`` among them, and every other check but ``rtl``, which
-stands open on the same ``tool:`` item as the base's.
+then stood open on the same item as the base's. With every scan master's SI
+held at 0 in the check (Budgerigar-SEG verification, RTL against the final
+netlist), ``rtl`` passed 6 of 6 on the same fixed layout.

@@ -553,6 +553,24 @@ but a scan input, every spare register clocked from
 a leaf and on a chain, and the largest distance from any row point to a
 complete cluster, against the figures of this section.
 
+*Reach of the logic (a weakness of this base).* The distance above is taken
+from every point of every row, whether logic stands there or not, so the grid
+puts clusters in the channels between the SRAM columns and in the margins as
+densely as in the middle band, where most of the logic is. A spare serves a
+fix only within reach of logic that the fix can join. The spare check also
+prints, without judging them, the complete clusters with no functional cell
+(a standard cell other than a spare, tap, fill, decap or tie cell) within
+30 um of their middle, and the functional cells with no complete cluster
+within 30 um. On the base of run 12 both counts are 0 (of 148 clusters and
+of 73,892 cells), so at this distance every cluster has logic in reach. The
+nearest functional cell lies within 5 um for 106 clusters, within 10 um for
+21 more, and 10 to 30 um away for 21. Most of those 21 stand in the column
+along the east edge and in the south and north margins, where a fix can
+reach only the few cells near the edge. The next base should place and judge
+its clusters by the distance from every functional cell to the nearest
+unused complete cluster, not from every row point, so that clusters follow
+the logic and the margins carry fewer.
+
 Clock tree
 ----------
 

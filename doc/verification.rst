@@ -270,6 +270,7 @@ a load besides a chain). ``SEG_SPARE_USED`` (``SPARES_USED`` in make) lists
 the spares that a metal-only fix uses: each must be a spare gate or flop and
 in use, and it is held to every rule but the tied inputs and open output.
 Listing an unused spare and a clock buffer failed the check, naming both.
+Run 12 ran this check in ``make signoff`` on both revisions, and it passed.
 ``spares-stages`` skipped a stage whose database was missing; it now fails
 there.
 
@@ -287,15 +288,46 @@ the in-use guard instead.
 
 The spare registers are on the chains, so the scan shift simulation shifts
 through them (15,056 scan flops on the chains in run 10), and LVS and
-``equiv`` read them as part of the netlist; both passed. Sign-off's ``rtl``
-check failed on both revisions of run 10 (705 of 16,150 registers' next
-states and 48 of 1,169 SRAM inputs read as differing, 401 registers without a
-partner, none of them a spare), and passed 6 of 6 on the same layout with the
-spare cells removed and each spare flop's scan input joined to the next, and
-again with the spare cells kept but the spare flops taken off the chains. The
-items are open as ``tool:`` rows; the spare check's ties, unused outputs and
-scan-only flop outputs stand in for them. Their stuck-at faults are
-untestable by design and are not counted by any check of the project.
+``equiv`` read them as part of the netlist; both passed. Their stuck-at
+faults are untestable by design and are not counted by any check of the
+project.
+
+RTL against the final netlist
+-----------------------------
+
+Sign-off's ``rtl`` check compares the final netlist with the RTL in
+functional mode, with the inputs that its ``[[inserted]]`` table holds. Up to
+run 11 that table held ``scan_en`` at 0 alone, and the check failed on both
+revisions of runs 10 and 11 and on the rehearsed fix: 705 of 16,150
+registers' next states and 48 of 1,169 SRAM inputs read as differing, and 401
+registers were left without a partner, none of them a spare. The same layout
+passed 6 of 6 with the spare cells removed, or with the spare flops taken off
+the chains, so what the check could not partner was the spare flops' QN in
+the scan inputs of functional registers.
+
+With ``scan_en`` at 0 no scan input reaches a register's next state, so the
+tables of ``seg``, ``seg_eco`` and ``seg_fix`` now also hold the SI pin of
+``SDFHx1_ASAP7_75t_L``, the only scan master in the final netlists, at 0.
+That takes the spare flops out of every functional register's fan-in and
+leaves every functional comparison as it was. Run with ``--only rtl`` on run
+11's final layouts of both revisions and on the rehearsed fix, the check
+passed 6 of 6 on each: 130 outputs, 15,517 registers' next states, 15,408
+registers' clocks and resets, and 1,169 macro inputs, in about 260 s. In
+run 12's ``make signoff`` it passed the same on both revisions.
+
+``make rtl-hold-test`` shows that the hold hides no functional fault. It
+writes two faulted copies of the base's final layout
+(``tests/rtl_hold_fault.tcl``) and runs the check on each with the holds in:
+one with the scan enable of ``u_config.burst_count[1]`` tied high by a new
+tie cell, so that the register loads its scan input, and one with the QN of
+spare flop ``spare_c132_sdfhx1_0`` moved onto that register's D pin. Each
+must fail the registers item and name the register. On run 11's base both
+did (``fail registers: 706 of 16075 registers' next states differ from the
+RTL: u_config.burst_count[1], ...``). The fault also brings back the 705
+registers of the old reading, so the item is not confined to the faulted
+register; it names it first. With no fault (``RTL_FAULTS=none``) the check
+passes and the test fails, as it must. The test is one of the own checks of
+``make signoff``, and in run 12 both copies of that run's base failed alike.
 
 Continuous integration
 ----------------------
@@ -328,8 +360,10 @@ Known weaknesses
   buffer and a stall behind a configuration packet is skipped with a message.
   The bound allows one link edge for a late first synchroniser stage, so a
   slip of one link cycle passes and one of two fails.
-* Sign-off's ``rtl`` check does not serve a netlist with spare registers
-  (Spare cells); it stands open in ``signoff/pending``.
+* Sign-off's ``rtl`` check partners the functional registers only with the
+  scan masters' SI held at 0 (RTL against the final netlist). A fault
+  confined to a scan input in functional mode is out of its reach by
+  definition, and the scan shift simulation covers the chains.
 * Hold at FF is +0.7 ps in runs 10 and 11, on a scan hop between two spare
   flops of neighbouring clusters; the routed repair leaves spare cells out of
   its Vt swaps, and the tree and global route repair left it under their
