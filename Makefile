@@ -300,6 +300,29 @@ eco-checks: $(BUILD)/eco_final.gds
 signoff-eco: eco-checks
 	signoff run signoff/seg_eco.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) $(RELEASE)
 
+# Release 1.2's function change (STATUS register, new ID) as a patch on a copy of the frozen RTL, model, bench and
+# cases in $(FIX_SOURCE). The copy's cases are generated again by its own model, and its design.json names its own
+# files. The copy is made again when the patch or a frozen input changes.
+FIX_PATCH ?= eco/status_register.patch
+FIX_SOURCE := $(BUILD)/fix_source
+FIX_FROZEN := design.json $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.sh tb/models/*.sv tests/cases/*))
+.PHONY: fix-source fix-test-model
+fix-source: $(FIX_SOURCE)/design.json
+
+$(FIX_SOURCE)/design.json: FORCE
+	$(call stage,fix_source,$(FIX_PATCH) flow/fix_source.py $(FIX_FROZEN),\
+	  rm -rf $(FIX_SOURCE) && mkdir -p $(FIX_SOURCE)/tests \
+	  && cp -r rtl model tb design.json $(FIX_SOURCE) && cp -r tests/cases $(FIX_SOURCE)/tests \
+	  && rm -rf $(FIX_SOURCE)/model/__pycache__ \
+	  && patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FIX_SOURCE) < $(FIX_PATCH) \
+	  && $(PYTHON) $(FIX_SOURCE)/model/gen_cases.py \
+	  && { diff -rq tests/cases $(FIX_SOURCE)/tests/cases || true; } \
+	  && $(PYTHON) flow/fix_source.py design $(FIX_SOURCE))
+
+# The patched model's unit tests, with the copy's cases checked against a fresh generation
+fix-test-model: $(FIX_SOURCE)/design.json
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(FIX_SOURCE)/model
+
 # A metal-only fix of the base's final layout from its spare cells (specification, Spare cells): FIX names the
 # fix, which rewires spare cells and changes no cell, then fill and stream; signoff-fix runs the spare check with
 # the used cells listed, the scan shift simulation through its netlist and its sign-off against the frozen base.
