@@ -302,11 +302,15 @@ signoff-eco: eco-checks
 
 # Release 1.2's function change (STATUS register, new ID) as a patch on a copy of the frozen RTL, model, bench and
 # cases in $(FIX_SOURCE). The copy's cases are generated again by its own model, and its design.json names its own
-# files. The copy is made again when the patch or a frozen input changes.
+# files, so that signoff/seg_fix.toml judges the patched function. The copy is made again when the patch or a
+# frozen input changes.
 FIX_PATCH ?= eco/status_register.patch
+FIX_CASE ?= status
 FIX_SOURCE := $(BUILD)/fix_source
 FIX_FROZEN := design.json $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.sh tb/models/*.sv tests/cases/*))
-.PHONY: fix-source fix-test-model
+# The locked goal of the workload's burst rate (signoff/seg.limits.toml)
+FIX_BURST_CYCLES := 68
+.PHONY: fix-source fix-test-model fix-bench fix-case-frozen-rtl
 fix-source: $(FIX_SOURCE)/design.json
 
 $(FIX_SOURCE)/design.json: FORCE
@@ -322,6 +326,21 @@ $(FIX_SOURCE)/design.json: FORCE
 # The patched model's unit tests, with the copy's cases checked against a fresh generation
 fix-test-model: $(FIX_SOURCE)/design.json
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(FIX_SOURCE)/model
+
+# Every run of the patched bench on the patched RTL, then each run's time and the workload's burst rate
+fix-bench: $(FIX_SOURCE)/design.json
+	signoff run signoff/seg_fix.toml --only design,bench -j 2 --out $(FIX_SOURCE)/bench
+	$(PYTHON) flow/fix_source.py bench $(FIX_SOURCE)/bench $(FIX_BURST_CYCLES)
+
+# The new case on release 1.1's frozen RTL, with the copy's bench and cases: every run of it must fail on its
+# records. Sign-off's own verdict is FAIL here by design, so the recipe judges its report instead.
+fix-case-frozen-rtl: $(FIX_SOURCE)/design.json
+	@rm -rf $(FIX_SOURCE)/frozen_rtl
+	$(PYTHON) flow/fix_source.py frozen $(FIX_SOURCE) $(FIX_CASE) $(FIX_SOURCE)/design_frozen_rtl.json
+	signoff run signoff/seg_fix.toml --only bench -j 2 -D design_json=$(FIX_SOURCE)/design_frozen_rtl.json \
+	  --out $(FIX_SOURCE)/frozen_rtl > $(FIX_SOURCE)/frozen_rtl.log 2>&1 || true
+	@cat $(FIX_SOURCE)/frozen_rtl.log
+	$(PYTHON) flow/fix_source.py frozen-verdict $(FIX_SOURCE)/frozen_rtl $(FIX_CASE)
 
 # A metal-only fix of the base's final layout from its spare cells (specification, Spare cells): FIX names the
 # fix, which rewires spare cells and changes no cell, then fill and stream; signoff-fix runs the spare check with
@@ -361,7 +380,7 @@ fix-test: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
 	done; \
 	[ $$status = 0 ] && echo "FIX TEST PASS" || echo "FIX TEST FAIL"; exit $$status
 
-signoff-fix: $(BUILD)/fix_final.gds
+signoff-fix: $(BUILD)/fix_final.gds $(FIX_SOURCE)/design.json
 	@status=0; \
 	$(MEASURE) fix_spares -- $(MAKE) --no-print-directory spares SPARES_INPUT=$(BUILD)/fix_final.odb \
 	  SPARES_REPORTS=$(BUILD)/fix/reports SPARES_USED="$$(cat $(BUILD)/fix/reports/fix_spares_used.txt)" || status=1; \

@@ -1,8 +1,13 @@
 include = ["signoff/seg.limits.toml", "signoff/seg_supply.toml"]
-design = "design.json"
+design = "$design_json"
 
 # At about 90,000 instances after the tree and repair, the tools take longer than their stock time-outs allow.
 patience = 3
+
+# design_json: release 1.2's function, the patched copy that make fix-source writes (eco/status_register.patch);
+# make fix-case-frozen-rtl names another with -D design_json=...
+[vars]
+design_json = "build/seg/fix_source/design.json"
 
 # A metal-only fix of the base revision (make fix, flow/metal_fix.tcl): the frozen synthesis netlist of the base,
 # and the fixed layout. Not part of make signoff.
