@@ -568,10 +568,11 @@ check-floorplan:
 FORCE:
 
 # Continuous integration, the README's test command: model, bench with coverage and mutants,
-# four-state check, the flow through global placement and the early sign-off run
+# four-state check, release 1.2's patched model, bench and new case on the frozen RTL, the flow through
+# global placement and the early sign-off run
 .PHONY: ci test-model bench xcheck early
-ci: test-model bench xcheck ci-flow early
-	@echo "ci: 5 passed, 0 failed"
+ci: test-model bench xcheck fix-test-model fix-bench fix-case-frozen-rtl ci-flow early
+	@echo "ci: 8 passed, 0 failed"
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -178,9 +178,11 @@ Only the ASAP7 kit is used.
 
 This is what `.ci/run` calls after installing its packages. It runs the model's
 unit tests, `signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants`,
-the four-state check, the flow through global placement with the floorplan
-and scan check, and `signoff run --early` on the placed database. It takes
-about 20 minutes.
+the four-state check, release 1.2's patched model tests and bench and its new
+case on release 1.1's RTL (`fix-test-model`, `fix-bench`,
+`fix-case-frozen-rtl`, 38 s together from an empty copy), the flow through
+global placement with the floorplan and scan check, and `signoff run --early`
+on the placed database. It takes about 20 minutes.
 
 `make place` runs the flow to detailed placement and `make final` on to the
 base revision's GDS; `make eco` builds the ECO revision on it
