@@ -128,19 +128,22 @@ Configuration registers
 -----------------------
 
 Registers are 16 bits wide on the bus. Bits above a register's width read as 0
-and are ignored on write. An address with no register reads as 0, ignores
-writes, and is still answered.
+and are ignored on write. An address with no register (0x07 to 0xFF) reads as
+0, ignores writes, and is still answered. From release 1.2 such a packet also
+sets ``BAD_ADDRESS`` in ``STATUS``.
 
-=======  =================  =====  ======  ======  ==========================================
+=======  =================  =====  ======  ======  =============================================
 addr     name               width  reset   access  meaning
-=======  =================  =====  ======  ======  ==========================================
-0x00     ``ID``             16     0x5E05  RO      0x5E00 plus ``LONG_WINDOW``
+=======  =================  =====  ======  ======  =============================================
+0x00     ``ID``             16     0x5E15  RO      0x5E00 plus 16 times the function revision
+                                                   plus ``LONG_WINDOW`` (release 1.1: 0x5E05)
 0x01     ``SHORT_THRESH``   9      22      RW      short detector threshold, u5.4 (1.375)
 0x02     ``LONG_THRESH``    9      144     RW      long detector threshold, u5.4 (9.0)
 0x03     ``PEAK_HEIGHT``    9      3       RW      peak height for both detectors, u5.4 (0.1875)
 0x04     ``SCALE_INIT``     11     64      RW      scale given to a well with no history, u9.2 (16.0)
 0x05     ``BURST_COUNT``    16     0       RO      data bursts started since the core reset, wraps
-=======  =================  =====  ======  ======  ==========================================
+0x06     ``STATUS``         1      0       RW1C    bit 0 ``BAD_ADDRESS``, from release 1.2
+=======  =================  =====  ======  ======  =============================================
 
 A configuration packet waits until every burst ahead of it in the stream has
 left the pipeline. It is then carried out, its response is queued for the
@@ -149,6 +152,53 @@ applies to every burst behind it and to none ahead of it, and its response
 comes after the last record of the bursts ahead of it and before the first
 record of the bursts behind it. Each configuration packet costs about 100 core
 cycles of throughput for that reason.
+
+Release 1.2: STATUS and ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``STATUS`` and changes ``ID``. Up to release 1.1 a packet to
+an address with no register answers exactly like a register that holds 0, so a
+host that configures the block in a batch of packets could not tell a mistyped
+address from a register at 0. With ``STATUS`` it reads one flag after the
+batch to learn whether any packet of it named an address that does not exist.
+
+=====  ===============  =============================================================
+bit    field            meaning
+=====  ===============  =============================================================
+0      ``BAD_ADDRESS``  a configuration read or write named an address from 0x07 to
+                        0xFF since the flag was last cleared
+15:1   0                read as 0, ignored on write
+=====  ===============  =============================================================
+
+``BAD_ADDRESS`` is set by a configuration read or write of any address from
+0x07 to 0xFF, whatever the write data. A write to ``STATUS`` with data bit 0 at
+1 clears it, and one with bit 0 at 0 leaves it as it was. A core reset clears
+it, and a link reset does not. Packets to 0x00 to 0x06 never set it, and
+reserved packets (types 3 to 7) are not configuration packets and leave it
+alone.
+
+Every packet is answered as before. The packet to an unused address reads 0
+and its write is ignored. A read of ``STATUS`` returns the flag, and a write to
+``STATUS`` returns the flag after the write, so a clearing write answers 0.
+Packets are carried out one at a time in stream order, so each response shows
+the flag as every packet ahead of it left it. For example, from a clear flag:
+
+===========================  =============  ==========
+packet                       response data  flag after
+===========================  =============  ==========
+read 0x06                    0x0000         0
+read 0x07                    0x0000         1
+write 0x06, data 0xFFFE      0x0001         1
+read 0x00                    0x5E15         1
+write 0x06, data 0x0001      0x0000         0
+write 0xFF, data 0x0001      0x0000         1
+===========================  =============  ==========
+
+``ID`` carries a function revision in bits 7:4, which count the releases that
+change what the ports show, not the layout revisions. It is 0 up to release
+1.1 and 1 from release 1.2, and ``LONG_WINDOW`` (5) uses bits 3:0 only. Blocks
+of release 1.1 therefore still read 0x5E05, and a host can tell whether
+``STATUS`` exists from ``ID[7:4]``.
 
 Ordering and shared resources
 -----------------------------
@@ -168,6 +218,10 @@ a configuration packet between two bursts     both bursts give the records they 
                                               the response lies between their records
 a configuration write while bursts are in     the write waits for those bursts to finish, so they
 flight                                        use the old value
+a packet to an unused address, then a read    the read returns 1 (release 1.2), since packets
+of ``STATUS``                                 are carried out in stream order
+a packet to an unused address still in the    the packet is lost with the buffer, and ``STATUS``
+burst buffer at a core reset                  reads 0 after the reset
 the event FIFO full with ``ev_ready`` low     no burst starts until it has room for the records
                                               that the burst can give; no record is dropped or
                                               repeated, and ``in_ready`` falls once the burst

@@ -333,6 +333,44 @@ share the port. ``ev_valid`` and ``ev_data`` are driven straight from flops.
 record is lost or repeated when it falls, and a skid buffer behind them gives
 the FIFO side a registered ready.
 
+Configuration
+-------------
+
+``seg_config`` carries out one configuration packet at a time for the
+scheduler. The packet's kind, address and data are registered with the
+request. In the next cycle (``operation_valid``) the writable registers load on
+a clock that is gated open only for a write, and one cycle later the response
+is formed from the registers, so a write answers with the value after it. The
+scheduler hands over the next packet only once the response has gone to the
+egress.
+
+Release 1.2 adds ``STATUS`` at 0x06 and moves ``ID`` from 0x5E05 to 0x5E15
+(Budgerigar-SEG interface, section Release 1.2: STATUS and ID). A host that
+configures the block in a batch reads ``STATUS`` once afterwards to learn
+whether any packet named an address that has no register. The flag is one
+register, ``bad_address``, on ``clk`` rather than the gated register clock,
+with a synchronous reset and ``operation_valid`` as its enable. At that edge
+it is set when the packet's address is above 0x06, and cleared when the packet
+writes 0x06 with data bit 0 at 1. It therefore changes at the same edge as the
+other registers' writes, and the response of the packet that sets or clears it
+shows the new value one cycle later. ``ID`` gains the function revision (1) in
+bits 7:4, which ``LONG_WINDOW`` does not use.
+
+The change is to be made in metal once the base layers are ordered, so it stays
+within what the spare cells can build (section Spare cells). It adds one
+register on the ungated core clock and no port, crossing, clock gate or context
+bit. The register maps onto a spare register by that section's recipe for an
+enabled register with a synchronous reset, with ``operation_valid`` as
+``en``. The address compare, the clear term and bit 0 of the response need
+spare gates, and the new ``ID`` changes one constant bit of the response at
+address 0x00 (bit 4). In a synthesis of ``seg_config`` alone to generic gates
+(Yosys), the change adds one register and ten gates, 266 cells against 255.
+
+The RTL of release 1.1 stays frozen. Release 1.2's changes to the RTL, model,
+unit tests, case generator and testbench are kept as
+``eco/status_register.patch``, which ``make fix-source`` applies to a copy
+(Budgerigar-SEG verification, section Release 1.2's function change).
+
 Clocks, resets and modes
 ------------------------
 

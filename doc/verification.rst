@@ -297,6 +297,93 @@ items are open as ``tool:`` rows; the spare check's ties, unused outputs and
 scan-only flop outputs stand in for them. Their stuck-at faults are
 untestable by design and are not counted by any check of the project.
 
+Release 1.2's function change
+-----------------------------
+
+Release 1.2 adds ``STATUS`` and the new ``ID`` (Budgerigar-SEG interface,
+section Release 1.2: STATUS and ID). The frozen ``rtl/``, ``model/``, ``tb/``,
+``tests/cases/`` and ``design.json`` stay as release 1.1 left them, and the
+change is one patch, ``eco/status_register.patch``, against them.
+``make fix-source`` copies them into ``build/seg/fix_source``, applies the
+patch with no fuzz, generates the copy's cases again with its own generator and
+rewrites the copy's ``design.json`` to name the copy's files. It runs again
+when the content of the patch, of ``flow/fix_source.py`` or of a frozen input
+changes. Sign-off reads the paths of ``design.json`` from the project's root and
+runs every bench there, so the patch gives the bench a ``+cases`` option and
+each run of the copy names the copy's cases with it. ``signoff/seg_fix.toml``
+takes the copy's ``design.json`` as its design.
+
+Of the committed cases only ``hazards.exp`` changes, in its three responses of
+``ID``. Its read of 0x06 comes before its reads of unused addresses, and its
+write of 0xBEEF to 0x06 clears the flag again, so its ``STATUS`` responses stay
+0. The new case ``status`` covers the rest.
+
+==========  ======  ======  ========  ==============================================
+case        beats   bursts  records   what it exercises
+==========  ======  ======  ========  ==============================================
+status      819     45      569       reads and writes of 0x00 to 0x06 with the flag
+                                      clear, a read of 0x07 and a write of 0xFF between
+                                      bursts, a read or write of 0x08, 0x10, 0x20, 0x40
+                                      and 0x80 each from a clear flag, a write to
+                                      ``STATUS`` with bit 0 clear, clearing writes of
+                                      0x0001 and 0xFFFF, a write of 1 to 0x80, ``ID``
+                                      reads, and two core resets with the flag set, one
+                                      with the records of four bursts in flight and
+                                      one after a drain
+==========  ======  ======  ========  ==============================================
+
+The generator checks that the case's ``STATUS`` reads return both 0 and 1, that
+every ``ID`` read gives 0x5E15, and that the model holds the flag set at both
+core resets. The patched unit tests add seven hand-worked checks, and the
+existing check of register reads and writes now expects 0x5E15.
+
+* ``ID`` reads 0x5E15.
+* A read of 0x07 sets the flag, and so does a write of 1 to 0xFF.
+* Every address from 0x07 to 0xFF sets it, by a read and by a write, and no
+  address from 0x00 to 0x06 does.
+* A write to ``STATUS`` with bit 0 at 1 clears it and answers 0.
+* A write with bit 0 at 0 leaves it set and answers 1.
+* A core reset clears it, and a link reset does not.
+
+Sign-off takes twelve bench runs at most, and release 1.1 already has twelve.
+A run of the patched bench may therefore name a list of cases
+(``+case=reset_core,status``). The bench runs them in order, with a drain, a
+quiet gap of 1,000 link cycles and a core reset of the minimum length between
+them, so every record of the first case is checked as it was alone. The run
+``case=reset_core ready=drops seed=5`` of release 1.1 becomes
+``case=reset_core,status ready=drops seed=5``, and its ``reset_core`` part
+printed line for line what the frozen run printed, up to the added reset.
+
+=========================  ==========================================================
+target                     result
+=========================  ==========================================================
+``fix-test-model``         34 passed in 1.3 s
+``fix-bench``              design 14 of 14, bench 16 of 16, 12 of 12 runs passing,
+                           ``bench_burst_cycles`` 68, 0.9 to 1.4 s of simulation
+                           over all runs (no run above 0.27 s), about 21 s in all
+``fix-case-frozen-rtl``    the status case fails on release 1.1's RTL, as it must,
+                           with 16 records that differ, all responses at 0x00 and
+                           0x06; about 17 s
+=========================  ==========================================================
+
+``fix-case-frozen-rtl`` takes the runs of the copy that name the case, runs
+the case alone with the copy's bench and cases on the frozen ``rtl/``, and
+passes only if every such run fails and every error that it prints is a record
+that differs from the expected one. Each check was seen to fail on a bad
+input. ``fix-case-frozen-rtl`` failed with the case left out of the bench, with
+the case's files missing from the copy (the run failed on "cannot open", not
+on a record) and when judged on the patched RTL's report, where the case
+passes. ``fix-bench`` failed on a patch whose RTL clears the flag on data bit
+1, in the status part of its ``reset_core`` run, and on one whose model does,
+where ``fix-test-model`` also failed 2 of 34. A model that counts 0x06 as
+unused stopped ``fix-source`` itself, in the generator's check of the
+``STATUS`` reads. The burst rate check failed when given 67 as its bound.
+
+The status case alone also passed on the patched RTL with ``ready`` high,
+``ready=hold seed=3``, ``idle=20 seed=4`` and ``ready=drops seed=12
+idle=10``, run by hand. Coverage, mutants and gate-level runs of release 1.2's
+RTL were not run, nor any synthesis of the whole patched design.
+
 Continuous integration
 ----------------------
 
@@ -307,7 +394,9 @@ minutes of CPU), against 3 min 59 s without coverage. Coverage runs beside the
 mutants (about 250 s), so it adds about a minute of CPU and little wall time.
 With the flow through global placement at about 12 minutes, CI stays within
 its 20 minutes if the model tests, the four-state check and the early sign-off
-run take under about 4 minutes together.
+run take under about 4 minutes together. Release 1.2's ``fix-test-model``,
+``fix-bench`` and ``fix-case-frozen-rtl`` add 38 s of wall time from an empty
+copy on 2 cores.
 
 Known weaknesses
 ----------------
@@ -344,6 +433,9 @@ Known weaknesses
 * The spare check counts a cluster as complete by its cells, whether a fix
   uses some of them or not, so the largest distance to a cluster does not
   grow as spares are used.
+* Release 1.2's status case runs in one sign-off run only, after
+  ``reset_core`` with one-cycle drops of ``ev_ready``, because sign-off takes
+  twelve runs at most. Its other ready modes were run by hand.
 * The buffer check takes a packet whose header the reader has read ahead as
   still held in the buffer. The interface implies this (the buffer is full
   until a packet has been read) but does not say it.

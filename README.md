@@ -158,6 +158,7 @@ Each run's record in `runs/` names its commit.
 | `rtl/` | SystemVerilog, one module per file, macros and special cells behind `seg_ram_*`, `seg_clock_gate`, `seg_sync` |
 | `model/` | reference model, case generator and its unit tests |
 | `tests/cases/` | the model's generated cases (do not edit; run `python3 model/gen_cases.py`) |
+| `eco/` | release 1.2's function change (`STATUS`, `ID` 0x5E15) as a patch on the frozen RTL, model and bench, applied to a copy by `make fix-source` |
 | `tb/` | testbench, four-state check, scan shift simulation, own model of `fakeregfile_64x64` |
 | `constraints/` | SDC for the `func` and `shift` modes, and the ECO's functional SDC |
 | `flow/` | ORFS synthesis settings, the project's Tcl stages and its own checks of the layout |
@@ -242,7 +243,12 @@ held), and `make signoff-fix` checks it: the spare check with the used cells
 listed, the scan shift simulation and `signoff/seg_fix.toml`, which holds the
 base layers frozen. `make fix-test` shows the stage stopping on five bad
 fixes. Neither is part of `make signoff` (integration notes, Spare cells and
-metal-only fixes).
+metal-only fixes). Since release 1.2's patch, `signoff/seg_fix.toml` judges
+the patched copy's function (`make fix-source`), so it serves the metal fix of
+that change. The rehearsed scan-path fix, which changes no function, no longer
+matches it. `make fix-bench` and `make fix-case-frozen-rtl` run the patched
+bench and the new case on release 1.1's RTL (Budgerigar-SEG verification,
+Release 1.2's function change).
 `make views` writes the hand-off views of each
 revision into `build/seg/views/REVISION` (LEF, netlist, SPEF per corner,
 Liberty for max and min analysis at SS and FF, SDC of both modes) and checks
