@@ -381,8 +381,13 @@ unused stopped ``fix-source`` itself, in the generator's check of the
 
 The status case alone also passed on the patched RTL with ``ready`` high,
 ``ready=hold seed=3``, ``idle=20 seed=4`` and ``ready=drops seed=12
-idle=10``, run by hand. Coverage, mutants and gate-level runs of release 1.2's
-RTL were not run, nor any synthesis of the whole patched design.
+idle=10``, run by hand. Sign-off's coverage and mutants ran once on the same
+patched copy, in a whole run of ``signoff/seg_fix.toml`` with no layout built,
+whose layout checks could not run. Lines were covered 882 of 882 and branches
+407 of 408 (the ``seg_activity`` arm that release 1.1 misses too). Mutants were
+caught 27 of 30 and 20 of 20, with release 1.1's three survivors, and none was
+drawn in the new flag's logic. Gate-level runs of release 1.2's RTL were not
+run, nor any synthesis of the whole patched design.
 
 Continuous integration
 ----------------------
