@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SEG_SPARE_SCOPE=keep checks only the clusters' contents and their keep flags, for stages before the chains and the
-# tree. SEG_SPARE_DROP names a cluster that is removed before the check, so that the check can be seen to fail.
+# tree. SEG_SPARE_DROP names a cluster that is removed before the check, and SEG_SPARE_TAKE clusters of which two
+# cells are taken into use, so that the check can be seen to fail.
 set scope [expr {[info exists ::env(SEG_SPARE_SCOPE)] ? $::env(SEG_SPARE_SCOPE) : "all"}]
 if {$scope ni {all keep}} {
   error "SEG_SPARE_SCOPE is '$scope', not all or keep"
@@ -198,6 +199,45 @@ if {[info exists ::env(SEG_SPARE_DROP)] && $::env(SEG_SPARE_DROP) ne ""} {
   puts "Removed cluster $drop: $removed cells and its tie net"
 }
 
+# Each cluster of SEG_SPARE_TAKE loses its first INVx2 and BUFx2 to a fix made in the session: the inverter's input
+# leaves the tie net for the buffer's output, with dont_touch set aside as flow/metal_fix.tcl does. Both cells are
+# listed as used, so the cluster drops out of the distance and nothing else changes.
+if {[info exists ::env(SEG_SPARE_TAKE)]} {
+  foreach prefix $::env(SEG_SPARE_TAKE) {
+    set tie_net [$block findNet ${prefix}_tie_lo]
+    set inverter [$block findInst ${prefix}_invx2_0]
+    set buffer [$block findInst ${prefix}_bufx2_0]
+    if {$tie_net eq "NULL" || $inverter eq "NULL" || $buffer eq "NULL"} {
+      error "No cluster $prefix with a tie net, ${prefix}_invx2_0 and ${prefix}_bufx2_0 to take"
+    }
+    set input [input_pin $inverter]
+    set output [output_pin $buffer]
+    if {[$input getNet] ne $tie_net || [$output getNet] ne "NULL"} {
+      error "${prefix}_invx2_0 or ${prefix}_bufx2_0 is in use already"
+    }
+    set held {}
+    foreach inst [list $inverter $buffer] {
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    set tie_kept [$tie_net isDoNotTouch]
+    $tie_net setDoNotTouch 0
+    $input disconnect
+    $tie_net setDoNotTouch $tie_kept
+    set net [odb::dbNet_create $block ${prefix}_taken]
+    $output connect $net
+    $input connect $net
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+    dict set used_by_fix [$inverter getName] 0
+    dict set used_by_fix [$buffer getName] 0
+    puts "Taken in cluster $prefix: [pin_name $output] drives [pin_name $input] on ${prefix}_taken, listed as used"
+  }
+}
+
 # Clusters by name
 set clusters {}
 foreach inst [$block getInsts] {
@@ -276,7 +316,9 @@ puts [format "Area: %.1f um2 of spares, %.2f%% of %.1f um2 of standard cells wit
   [expr {$spare_area / double($dbu * $dbu)}] [expr {$cell_area ? 100.0 * $spare_area / $cell_area : 0}] \
   [expr {$cell_area / double($dbu * $dbu)}]]
 
-# Inputs tied to the cluster's own tie cell, gate outputs open
+# Inputs tied to the cluster's own tie cell, gate outputs open. A cell that is listed as used or found in use takes
+# its cluster out of the distance below.
+set taken {}
 if {$scope eq "all"} {
   set tied 0
   set inputs 0
@@ -303,9 +345,18 @@ if {$scope eq "all"} {
       if {$suffix eq "tie"} {
         continue
       }
+      set flop [is_spare_flop $suffix $inst]
+      set reached {}
+      if {$flop && [$inst findITerm QN] ne "NULL"} {
+        set reached [functional_loads [[$inst findITerm QN] getNet]]
+      }
+      set active [in_use $inst $tie_output]
+      if {$active || [llength $reached] || [dict exists $used_by_fix [$inst getName]]} {
+        dict lappend taken $prefix [$inst getName]
+      }
       if {[dict exists $used_by_fix [$inst getName]]} {
         dict set used_by_fix [$inst getName] 1
-        if {[in_use $inst $tie_output]} {
+        if {$active} {
           incr fix_used
         } else {
           fault listed "[$inst getName] is listed as used by a fix, but is unused"
@@ -313,9 +364,8 @@ if {$scope eq "all"} {
         continue
       }
       incr gates
-      if {[is_spare_flop $suffix $inst]} {
+      if {$flop} {
         set pins [list [$inst findITerm D]]
-        set reached [functional_loads [[$inst findITerm QN] getNet]]
         if {[llength $reached]} {
           incr used
           fault used "spare flop [$inst getName] QN reaches [llength $reached] pins besides scan inputs, such as [lindex $reached 0]"
@@ -544,10 +594,17 @@ if {$scope eq "all"} {
     $enabled enabled from scan_en, $shifted_in shifted in and $shifted_out shifted out on a chain"
 }
 
-# Largest distance from a row point to the middle of the nearest complete cluster
+# Largest distance from a row point to the middle of the nearest complete cluster with no cell in use. The count
+# above stays one of complete clusters by their cells.
 if {$scope eq "all"} {
+  set unused [lmap prefix $complete {expr {[dict exists $taken $prefix] ? [continue] : $prefix}}]
+  set left_out [lmap prefix $complete {
+    expr {[dict exists $taken $prefix] ? "$prefix ([join [lsort [dict get $taken $prefix]] {, }])" : [continue]}
+  }]
+  puts "Unused: [llength $unused] of [llength $complete] complete clusters have no cell in use;\
+    left out of the distance: [expr {[llength $left_out] ? [join $left_out {; }] : "none"}]"
   set middles {}
-  foreach prefix $complete {
+  foreach prefix $unused {
     set x0 {}
     foreach inst [dict values [dict get $clusters $prefix cells]] {
       set box [$inst getBBox]
@@ -568,7 +625,7 @@ if {$scope eq "all"} {
   set samples 0
   set envelopes {}
   if {[llength $middles] == 0} {
-    fault distance "no complete cluster to measure from"
+    fault distance "no unused complete cluster to measure from"
   } else {
     foreach row [$block getRows] {
       set box [$row getBBox]
@@ -635,7 +692,7 @@ if {$scope eq "all"} {
     if {$samples == 0} {
       fault distance "no standard-cell row"
     } elseif {$distance > $spare_max_distance} {
-      fault distance [format "row point at %.2f %.2f is %.1f um from the nearest complete cluster %s" \
+      fault distance [format "row point at %.2f %.2f is %.1f um from the nearest unused complete cluster %s" \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance $nearest]
     }
   }
@@ -643,8 +700,8 @@ if {$scope eq "all"} {
   # Reach, a figure that judges nothing: a spare serves a fix only near logic that the fix could join, and the
   # distance above is measured from row points, logic or not. Functional cells are the standard cells that are
   # neither spares nor tap, fill, decap or tie cells; distances are Manhattan, between the cells' and the clusters'
-  # middles, as above. Counted: complete clusters with no functional cell within the distance limit, and
-  # functional cells with no complete cluster within it (the measure from logic, not from rows).
+  # middles, as above. Counted over the unused complete clusters: those with no functional cell within the distance
+  # limit, and functional cells with no such cluster within it (the measure from logic, not from rows).
   set limit [expr {$spare_max_distance * $dbu}]
   set bin [expr {int($limit)}]
   set cluster_bins {}
@@ -692,8 +749,8 @@ if {$scope eq "all"} {
   set lonely [lmap middle $middles {
     expr {[dict exists $reached [lindex $middle 2]] ? [continue] : [lindex $middle 2]}
   }]
-  puts [format "Reach: %d of %d complete clusters have no functional cell within %.1f um%s;\
-    %d of %d functional cells have no complete cluster within it (figures, not judged)" \
+  puts [format "Reach: %d of %d unused complete clusters have no functional cell within %.1f um%s;\
+    %d of %d functional cells have no unused complete cluster within it (figures, not judged)" \
     [llength $lonely] [llength $middles] $spare_max_distance \
     [expr {[llength $lonely] ? " ([join [lrange $lonely 0 9] {, }][expr {[llength $lonely] > 10 ? " and more" : ""}])" : ""}] \
     $unserved $functional]
@@ -706,7 +763,7 @@ if {$scope eq "all"} {
       }
     }
   }
-  puts "Reach: complete clusters by their nearest functional cell, within 5, 10, 20 and 30 um:\
+  puts "Reach: unused complete clusters by their nearest functional cell, within 5, 10, 20 and 30 um:\
     [join [dict values $bands] {, }] (figures, not judged)"
 }
 

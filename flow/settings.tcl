@@ -32,7 +32,8 @@ set spare_tie TIELOx1
 set spare_gates {INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1 AO22x1 2}
 set spare_clearance 2.0
 set spare_path_slack 100.0
-# Largest distance (um) from any point of a standard-cell row to the middle of the nearest complete cluster
+# Largest distance (um) from any point of a standard-cell row to the middle of the nearest complete cluster with no
+# cell in use
 set spare_max_distance 30.0
 # Fewest complete clusters that the spare check accepts: the grid's squares with a free place on this floorplan
 set spare_min_clusters 148
