@@ -284,6 +284,8 @@ eco-checks: $(BUILD)/eco_final.gds
 	  SPARES_REPORTS=$(BUILD)/eco/reports || status=1; \
 	$(MEASURE) eco_spares_test -- $(MAKE) --no-print-directory spares-test SPARES_INPUT=$(BUILD)/eco_final.odb \
 	  SPARES_REPORTS=$(BUILD)/eco/reports || status=1; \
+	$(MEASURE) eco_spares_used_test -- $(MAKE) --no-print-directory spares-used-test SPARES_INPUT=$(BUILD)/eco_final.odb \
+	  SPARES_REPORTS=$(BUILD)/eco/reports || status=1; \
 	$(MEASURE) eco_flow_clocks -- $(MAKE) --no-print-directory flow-clocks FLOW_INPUT=$(BUILD)/eco_final.odb \
 	  FLOW_SDC=constraints/seg_eco_func.sdc FLOW_REPORTS=$(BUILD)/eco/reports || status=1; \
 	$(MEASURE) eco_scan_shift -- tb/scan_shift.sh $(BUILD)/eco_final.v || status=1; \
@@ -359,7 +361,7 @@ floorplan-test: $(BUILD)/eco_final.odb
 # The project's own checks of the targets that sign-off does not measure
 .PHONY: own-checks final-floorplan vt-mix clock-report-test
 own-checks:
-	@status=0; for check in clock-report clock-report-test spares spares-test spares-stages flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix rtl-hold-test; do \
+	@status=0; for check in clock-report clock-report-test spares spares-test spares-used-test spares-stages flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix rtl-hold-test; do \
 	  $(MEASURE) $$check -- $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -436,14 +438,15 @@ clock-report-test: $(CLOCK_INPUT)
 	  && grep -qx 'CLOCK REPORT FAIL' $(CLOCK_REPORTS)/clock_report_test.txt && echo "CLOCK REPORT TEST PASS"
 
 # Spare cells against the specification's figures: clusters and their mix, ties, keep flags, spare registers on the
-# tree and the chains, and the largest distance from a row to a cluster. The report's last line decides.
+# tree and the chains, and the largest distance from a row to a cluster with no cell in use. The report's last line
+# decides.
 # SPARES_INPUT and SPARES_REPORTS name another revision's, and an existing database is taken as it is.
 SPARES_INPUT ?= $(BUILD)/final.odb
 SPARES_REPORTS ?= $(BUILD)/reports
 # Spare cells that a metal-only fix has taken into use (none on the base and the ECO revision)
 SPARES_USED ?=
 SPARES_CHECK := openroad -threads $(CHECK_CORES) -no_init -exit flow/check_spares.tcl 2>&1 | grep -v '^\[INFO'
-.PHONY: spares spares-test spares-stages
+.PHONY: spares spares-test spares-used-test spares-stages
 spares: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
 	@mkdir -p $(SPARES_REPORTS); \
 	SEG_INPUT=$(SPARES_INPUT) SEG_SPARE_USED="$(SPARES_USED)" $(SPARES_CHECK) | tee $(SPARES_REPORTS)/spares_check.txt || true; \
@@ -457,6 +460,27 @@ spares-test: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
 	grep '^Removed cluster $(SPARES_DROP): ' $(SPARES_REPORTS)/spares_test.txt \
 	  && grep '^FAIL: cluster $(SPARES_DROP) is missing' $(SPARES_REPORTS)/spares_test.txt \
 	  && test "$$(tail -1 $(SPARES_REPORTS)/spares_test.txt)" = "SPARE CHECK FAIL" && echo "SPARE CHECK TEST PASS"
+
+# With an INVx2 and a BUFx2 of each cluster of SPARES_TAKE taken into use and listed in the session, the check must
+# fail on the distance alone and name the row point, while the same layout as it is passes. The two clusters stand
+# one above the other in the south tier's west channel, so that without them part of the channel's rows lies more
+# than 30 um from any cluster.
+SPARES_TAKE ?= spare_c020 spare_c026
+spares-used-test: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
+	@mkdir -p $(SPARES_REPORTS); report=$(SPARES_REPORTS)/spares_used_test.txt; \
+	SEG_INPUT=$(SPARES_INPUT) $(SPARES_CHECK) > $(SPARES_REPORTS)/spares_used_test_clean.txt || true; \
+	SEG_INPUT=$(SPARES_INPUT) SEG_SPARE_TAKE="$(SPARES_TAKE)" $(SPARES_CHECK) > $$report || true; \
+	status=0; \
+	for prefix in $(SPARES_TAKE); do \
+	  grep -q "^Taken in cluster $$prefix: " $$report && grep -q "^Unused: .*left out of the distance: .*$$prefix (" $$report \
+	    || { echo "spares-used-test: $$prefix was not taken or not left out"; status=1; }; \
+	done; \
+	grep '^FAIL: row point at [0-9.]* [0-9.]* is [0-9.]* um from the nearest unused complete cluster ' $$report || status=1; \
+	grep -qx 'Faults: distance 1' $$report || { echo "spares-used-test: faults other than the distance, or none"; status=1; }; \
+	test "$$(tail -1 $$report)" = "SPARE CHECK FAIL" || status=1; \
+	test "$$(tail -1 $(SPARES_REPORTS)/spares_used_test_clean.txt)" = "SPARE CHECK PASS" \
+	  || { echo "spares-used-test: the layout without spares taken did not pass"; status=1; }; \
+	[ $$status = 0 ] && echo "SPARE USED TEST PASS" || { echo "SPARE USED TEST FAIL"; exit 1; }
 
 # Clusters and keep flags on every saved stage database from the spares stage on, with the spare count and the
 # checksum of the spares' masters and places of each against the first. Chains and the tree are left out, since the
