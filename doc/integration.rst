@@ -324,11 +324,12 @@ standard-cell rows, at the free place nearest the square's middle: in the pin
 channels between the context SRAMs, across the middle band, in both margins
 and in the egress corner, none in a macro halo. Every point of a
 standard-cell row lies within 30 um (x plus y) of the middle of a complete
-cluster; the spare check of each final layout gives the largest distance and
-where it lies. The flow's report ``build/seg/reports/spares.txt`` lists each
-cluster's name and place, and the cells are named
-``spare_cNNN_<cell>_<i>`` (for example ``spare_c042_nand2x1_1``) with the
-tie cell ``spare_cNNN_tie`` and its net ``spare_cNNN_tie_lo``.
+cluster with no cell in use. The spare check of each final layout gives the
+largest distance and where it lies. The flow's report
+``build/seg/reports/spares.txt`` lists each cluster's name and place, and the
+cells are named ``spare_cNNN_<cell>_<i>`` (for example
+``spare_c042_nand2x1_1``) with the tie cell ``spare_cNNN_tie`` and its net
+``spare_cNNN_tie_lo``.
 
 *Mix.* Each cluster holds, all LVT: two SDFHx1 scan flops, one TIELOx1, two
 INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AND2x2, one AOI21x1, one
@@ -377,16 +378,31 @@ stopping on five bad fixes (a cell that is no spare, a spare taken twice, a
 spare already in use, a load that is not on the driver's net, and a fix that
 takes no spare). A spare gate costs about 76 ps at 30 um at SS (55 ps at
 20 um), so a path needs that much setup slack, and the few endpoints under
-about 80 ps take a spare only from a nearer cluster. The flow has no target yet for
-the hand-off views of a fixed layout.
+about 80 ps take a spare only from a nearer cluster. The flow has no target
+yet for the hand-off views of a fixed layout.
+
+*Clusters in use.* The spare check of a fixed layout measures the distance
+only from complete clusters none of whose cells is in use, so one used cell
+takes its whole cluster out, and the check prints the clusters left out. On
+run 11's base, 57 of the 148 clusters are each the only cluster within 30 um
+of some row points: the lower row of the south margin and the upper row of
+the north margin (ten each), 34 of the 42 clusters in the pin channels west
+of the second and the fourth macro of each tier and east of the seventh, and
+three at the west end of the middle band. A fix that takes a cell from one
+of them fails the spare check (taken alone, they raise the distance to 30.1
+to 41.0 um), so a fix takes its cells from the other 91 where it can. The
+check run on the base with ``SEG_SPARE_TAKE`` naming the clusters that a fix
+would use gives the distance beforehand (Budgerigar-SEG verification, Spare
+cells).
 
 *Rehearsal.* One fix has been made, on run 11's base (Run 11 record): the
 spare buffer ``spare_c130_bufx2_0`` between ``spare_c132_sdfhx1_0/QN`` and
 ``spare_c130_sdfhx1_1/SI``, the base's thinnest hold path at FF. No cell
 changed, three nets were routed again, every clock wire stayed, and the
 endpoint's hold slack at FF went from +0.7 to +23.8 ps on the stage's
-extracted wires. The stage took 34 minutes and 26.7 GB, nearly all of it the
-router's, although only three nets changed. Sign-off of the
-fixed layout (``signoff/seg_fix.toml``) passed every frozen item against the
-base, ``base_layers`` among them, and every other check but ``rtl``, which
-stands open on the same ``tool:`` item as the base's.
+extracted wires. The spare check of the fixed layout leaves ``spare_c130``
+out of the distance, which stays at 27.0 um. The stage took 34 minutes and
+26.7 GB, nearly all of it the router's, although only three nets changed.
+Sign-off of the fixed layout (``signoff/seg_fix.toml``) passed every frozen
+item against the base, ``base_layers`` among them, and every other check but
+``rtl``, which stands open on the same ``tool:`` item as the base's.

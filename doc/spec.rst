@@ -492,11 +492,12 @@ enable and a reset puts a multiplexer and a NAND2 in front of its D, about
 1.0.1 (run 09) are above 160 ps at 99% of its 30,624 endpoints, above 64 ps
 at 99.9%, with a median of 952 ps. So one spare gate at 30 um, or two at
 20 um, fits on 99% of the endpoints, and the largest distance from any point
-of a standard-cell row to the middle of the nearest complete cluster is set at
-30 um (straight-line, in x plus y). A 25 um pitch gives about 25 um where
-every square has its cluster, and the rest allows for a cluster moved off its
-square's middle to clear a keep-out. The few endpoints under about 80 ps
-(0.2%) can't take a spare gate at 30 um: a fix there uses the nearest
+of a standard-cell row to the middle of the nearest complete cluster with no
+cell in use is set at 30 um (straight-line, in x plus y). A 25 um pitch
+gives about 25 um where every square has its cluster, and the rest allows for
+a cluster moved off its square's middle to clear a keep-out. The few
+endpoints under about 80 ps (0.2%) can't take a spare gate at 30 um: a fix
+there uses the nearest
 cluster only, or no gate on that path. The 25 um pitch puts 148 clusters
 on this floorplan (2,664 cells, 343 um2), about 3% of the standard-cell
 area: more than the 1 to 2%
@@ -551,7 +552,10 @@ every spare kept and unused (no revision of release 1.1 uses a spare: the ECO
 revision's change is made on every layer), no spare register's QN on any pin
 but a scan input, every spare register clocked from
 a leaf and on a chain, and the largest distance from any row point to a
-complete cluster, against the figures of this section.
+complete cluster, against the figures of this section. The distance counts
+only clusters none of whose cells is in use, whether a fix lists the cell as
+used or the check finds it wired, so it grows as a fix takes spares. The
+count of 148 is one of complete clusters by their cells, used or not.
 
 Clock tree
 ----------

@@ -235,8 +235,17 @@ FIRM with its supply pins connected; every spare flop clocked from a leaf of
 a clock tree, its select driven from ``scan_en``, its scan input driven and
 its QN feeding a chain; and the largest distance in x plus y from any point
 of a standard-cell row (sampled every 1 um) to the middle of a complete
-cluster within 30 um. Its last line decides. ``make spares-test`` removes one
-whole cluster in the session and requires the check to fail and name it.
+cluster with no cell in use within 30 um. A cell is in use when a fix lists
+it as used, or when the check finds a gate input or flop D off the tie net, a
+gate output with a load, or a flop QN on a functional pin. The count of 148
+stays a count of complete clusters by their cells. Its last line decides.
+``make spares-test`` removes one whole cluster in the session and requires
+the check to fail and name it. ``make spares-used-test`` takes an INVx2 and a
+BUFx2 of ``spare_c020`` and of ``spare_c026`` into use in the session
+(``SEG_SPARE_TAKE``: the inverter's input moves from the tie net to the
+buffer's output) and lists them as used. The check must then fail on the
+distance alone and name the row point, and the same layout without the
+option must pass.
 ``make spares-stages`` runs the cluster and keep part on every saved stage
 database from the spares stage to the final layout and requires the same
 cells, masters, flags and places at each.
@@ -272,6 +281,53 @@ in use, and it is held to every rule but the tied inputs and open output.
 Listing an unused spare and a clock buffer failed the check, naming both.
 ``spares-stages`` skipped a stage whose database was missing; it now fails
 there.
+
+Up to commit f8a442f the distance and the reach figures counted every
+complete cluster, used or not, so the distance could not grow as a fix took
+spares. Since commit 360e353 a cluster with a cell in use is left out of
+both, and the check prints the number of unused complete clusters and the
+clusters left out with their cells in use. These runs were made after that
+change on run 11's final layouts and on the rehearsed fix (Run 11 record).
+Each check run took 12 to 21 s and 0.67 GB on one or two threads, with
+another layout run on the machine.
+
+=============================  ===========  ======  =================================================
+command                        layout       result  figures
+=============================  ===========  ======  =================================================
+``make spares``                base         pass    148 complete, 148 unused, largest distance 27.0 um
+``make spares``                ECO          pass    148 complete, 148 unused, 27.0 um
+``make spares``, used list     fix          pass    148 complete, 147 unused, ``spare_c130`` left out,
+                                                    27.0 um
+``make spares-used-test``      base, ECO    pass    146 unused, check failed on the distance alone:
+                                                    51.9 um at 23.49, 77.08 um to ``spare_c011``
+``make spares-test``           base, ECO    pass    ``spare_c010`` missing, 28.9 um
+=============================  ===========  ======  =================================================
+
+All distances are at the same row point (23.49, 77.08 um) except those of
+``spares-test``. ``spares-used-test`` took 22 to 28 s, so it runs beside
+``spares-test`` in ``own-checks`` and ``eco-checks``. It failed as it must
+with the check of commit f8a442f, which ignores ``SEG_SPARE_TAKE``, and with
+``spare_c010`` taken alone, which leaves the distance at 28.9 um. On copies
+of the check changed in the session, the taken cells left unlisted failed the
+check on two used outputs, two untied inputs and the distance, with both
+clusters still left out. With ``spare_c130_sdfhx1_0``'s QN moved onto
+``spare_c131_nand2x1_0/A``, both clusters were left out, the first for its
+flop's QN alone, and the check failed on the used QN, the untied input and
+the distance (30.1 um).
+
+The check was also run on the base with each of the 148 clusters taken
+alone (its INVx2 and BUFx2). For 57 clusters the largest distance rose above
+30 um, from 30.1 um (``spare_c131``) to 41.0 um (``spare_c000`` and
+``spare_c138``), and the check failed on the distance alone. The other 91
+passed. The 57 are the lower row of the south margin and the upper row of the
+north margin (ten each), 34 in the pin channels of the two tiers and three at
+the west end of the middle band. For 31 of them the reach figures also find
+functional cells with no unused cluster within 30 um, up to 123 cells
+(``spare_c127``).
+
+Not run after the change: ``spares-stages`` (the check's keep scope, which
+has no distance, and the stage databases were not at hand), ``signoff-fix``,
+and ``own-checks`` and ``eco-checks`` as a whole.
 
 Metal-only fix stage
 --------------------
@@ -341,9 +397,10 @@ Known weaknesses
   spare gate at 30 um and for an enabled register with reset are worked by
   hand, not made, timed on extracted wires or simulated, and no functional fix
   with its RTL change has been taken through sign-off.
-* The spare check counts a cluster as complete by its cells, whether a fix
-  uses some of them or not, so the largest distance to a cluster does not
-  grow as spares are used.
+* 57 of the 148 clusters are each the only cluster within 30 um of some row
+  points (Spare cells above), so a fix that uses any cell of one of them
+  fails the spare check on the distance. No rule yet says what a fixed layout
+  may do there.
 * The buffer check takes a packet whose header the reader has read ahead as
   still held in the buffer. The interface implies this (the buffer is full
   until a packet has been read) but does not say it.

@@ -207,8 +207,9 @@ constraints as the flow's stages read them, and a held scan enable stops
 them), the scan shift simulation through every chain of the final netlist,
 the spare check (clusters, mix, ties, unused outputs, spare flop outputs on
 scan inputs alone, keep flags, leaf clocks, chains and the largest distance to
-a cluster, with `spares-test`, in which a removed cluster
-fails, and `spares-stages` on every saved stage on the base), the floorplan
+a cluster with no cell in use, with `spares-test`, in which a removed cluster
+fails, `spares-used-test`, in which two clusters taken into use fail on the
+distance, and `spares-stages` on every saved stage on the base), the floorplan
 and scan check against each revision's pin sides (with `floorplan-test`, in
 which the ECO layout fails against the base's), the scan
 enable's connections (with a test that breaks them, on the base) and the SLVT
