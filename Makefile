@@ -344,6 +344,50 @@ fix-case-frozen-rtl: $(FIX_SOURCE)/design.json
 	@cat $(FIX_SOURCE)/frozen_rtl.log
 	$(PYTHON) flow/fix_source.py frozen-verdict $(FIX_SOURCE)/frozen_rtl $(FIX_CASE)
 
+# Release 1.2's metal fix plan (Release 1.2 metal fix plan), on a base layout and its synthesis netlist in
+# PLAN_LAYOUT, sign-off's parasitics of that layout in PLAN_PARASITICS and the patched copy's synthesis netlist in
+# PLAN_SYNTH. fix-plan-compare pairs the registers of the two synthesis netlists by function and proves every pair's
+# next state equal or different; the rest take the plan's spare logic, connections and timing.
+PLAN_FOLDER ?= build/fixplan
+PLAN_LAYOUT ?= $(BUILD)
+PLAN_PARASITICS ?= build/signoff/seg/parasitics
+PLAN_SYNTH ?= build/fixsyn/synth.v
+PLAN_FIX ?= flow/fix_plan/status_register.tcl
+PLAN_LIBERTY := $(sort $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_TT_nldm_2*)))
+PLAN_NETS ?= net5893 net4542 _049960_ _049958_ _050000_ net6055 _056193_ _052217_ _004721_ _052242_ _018144_ \
+	_018148_ spare_c097_sdfhx1_0_scan_out
+PLAN_PINS ?= u_config.response_data\[80\]$$_SDFFE_PP0P_/D u_config.response_data\[84\]$$_SDFFE_PP0P_/D \
+	spare_c097_sdfhx1_0/D spare_c097_sdfhx1_0/SI spare_c097_sdfhx1_1/SI
+.PHONY: fix-plan-compare fix-plan-logic fix-plan-spares fix-plan-timing
+fix-plan-compare:
+	@mkdir -p $(PLAN_FOLDER)
+	$(PYTHON) flow/fix_plan/compare_netlists.py $(PLAN_FOLDER) $(PLAN_LAYOUT)/synth.v $(PLAN_SYNTH) $(PLAN_LIBERTY)
+
+fix-plan-logic:
+	@mkdir -p $(PLAN_FOLDER)
+	$(PYTHON) flow/fix_plan/spare_liberty.py $(PLAN_FOLDER)/spare_ss.lib \
+	  $(filter %INVBUF_LVT_SS_nldm_220122.lib.gz %SIMPLE_LVT_SS_nldm_211120.lib.gz %AO_LVT_SS_nldm_211120.lib.gz \
+	  %OA_LVT_SS_nldm_211120.lib.gz,$(SEG_SLOW_LIBS))
+	yosys -q -l $(PLAN_FOLDER)/prove_logic.log \
+	  -p "read_liberty -ignore_miss_func $(PLAN_FOLDER)/spare_ss.lib; script flow/fix_plan/prove_logic.ys"
+	@grep -q "SAT proof finished - no model found: SUCCESS" $(PLAN_FOLDER)/prove_logic.log && echo "fix-plan-logic: PASS"
+
+fix-plan-spares:
+	@mkdir -p $(PLAN_FOLDER)/planned
+	PLAN_INPUT=$(PLAN_LAYOUT)/final.odb PLAN_FIX=$(PLAN_FIX) PLAN_OUTPUT=$(PLAN_FOLDER)/planned/final_planned.odb \
+	  PLAN_USED=$(PLAN_FOLDER)/planned/spares_used.txt openroad -threads 2 -no_init -exit flow/fix_plan/apply_plan.tcl
+	$(MAKE) --no-print-directory spares CHECK_CORES=2 SPARES_INPUT=$(PLAN_FOLDER)/planned/final_planned.odb \
+	  SPARES_REPORTS=$(PLAN_FOLDER)/planned SPARES_USED="$$(cat $(PLAN_FOLDER)/planned/spares_used.txt)"
+
+fix-plan-timing:
+	@mkdir -p $(PLAN_FOLDER)
+	for mode in func shift; do \
+	  SEG_INPUT=$(PLAN_LAYOUT)/final.odb PLAN_MODE=$$mode PLAN_FIX=$(PLAN_FIX) \
+	  PLAN_SPEF_SLOW=$(PLAN_PARASITICS)/SS.spef PLAN_SPEF_FAST=$(PLAN_PARASITICS)/FF.spef \
+	  PLAN_NETS="$(PLAN_NETS)" PLAN_PINS='$(PLAN_PINS)' \
+	  openroad -threads 2 -no_init -exit flow/fix_plan/plan_timing.tcl > $(PLAN_FOLDER)/timing_$$mode.txt 2>&1; \
+	done
+
 # A metal-only fix of the base's final layout from its spare cells (specification, Spare cells): FIX names the
 # fix, which rewires spare cells and changes no cell, then fill and stream; signoff-fix runs the spare check with
 # the used cells listed, the scan shift simulation through its netlist and its sign-off against the frozen base.
