@@ -5,11 +5,12 @@ Both netlists are cut at their registers, clock gates and macros
 (cut_registers.py) and written as AIGER by Yosys with the kit's cell
 functions. pair_registers.py pairs the registers by function, since synthesis
 keeps different names for merged registers. The second netlist is cut again
-with its registers renamed to their partners, and Yosys proves every pair's D
-and clock and every output equal with equiv_make, equiv_simple and
-equiv_status. A register of the second netlist with no partner is new; its
-outputs are left out of the proof. The summary lists the unproven points,
-which are the differences.
+with its registers renamed to their partners. A point (a register's D or
+clock, an output, a macro or clock gate input) whose values differ on a
+shared random input differs, with that input as its witness. ABC then proves
+every other point equal on a miter of the two netlists (iprove), with the
+paired registers' outputs as shared free inputs. A register of the second
+netlist with no partner is new, and its points are left out.
 
 usage: compare_netlists.py FOLDER BASE_NETLIST FIX_NETLIST LIBERTY...
 """
@@ -19,6 +20,12 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+LANES = 16384
+
+
+# A literal name in a Yosys selection, where brackets form a character class
+def pattern(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def run(command, log):
@@ -55,26 +62,56 @@ def main(folder, base, fix, liberty):
     alone = [line.split("\t")[0] for line in open(f"{folder}/pairs.tsv") if line.rstrip("\n").endswith("\t-")]
     base_registers = {line.split("\t")[1] for line in open(f"{folder}/base_cut.txt") if line.startswith("register")}
     new = [name for name in alone if name not in base_registers]
-    ports = "".join(f"delete -output gate/o:d:{name} gate/o:c:{name}\nadd -input q:{name} 1 gold\n" for name in new)
-    yosys(folder, "equiv", liberty,
+    new_ports = {prefix + name for name in new for prefix in ("d:", "c:")}
+
+    # Points that differ: a shared random input on which the two netlists give different values is a witness.
+    # Two runs of 16,384 inputs each miss a difference that needs eleven given input bits with odds of about 1 in
+    # 9,000,000; a difference that they miss fails the proof below.
+    yosys(folder, "aig_paired", liberty,
+          f"read_verilog {folder}/fix_paired.v\nhierarchy -top seg_top\nflatten\ntechmap\nopt_clean\naigmap\n"
+          f"opt_clean\nwrite_aiger -ascii -map {folder}/fix_paired.map {folder}/fix_paired.aag\n")
+    sys.path.insert(0, HERE)
+    from pair_registers import Aiger
+    import random
+    gold = Aiger(f"{folder}/base.aag", f"{folder}/base.map", f"{folder}/base_cut.txt")
+    gate = Aiger(f"{folder}/fix_paired.aag", f"{folder}/fix_paired.map", f"{folder}/fix_paired.txt")
+    generator = random.Random(2)
+    differing = set()
+    for _ in range(2):
+        shared = {name: generator.getrandbits(LANES) for name in set(gold.input_names) | set(gate.input_names)}
+        gold_values = gold.evaluate({name: shared[name] for name in gold.input_names}, LANES)
+        gate_values = gate.evaluate({name: shared[name] for name in gate.input_names}, LANES)
+        points = (set(gold_values) | set(gate_values)) - new_ports
+        missing = sorted(point for point in points if point not in gold_values or point not in gate_values)
+        if missing:
+            raise SystemExit(f"points on one side only: {missing[:5]}")
+        differing |= {point for point in points if gold_values[point] != gate_values[point]}
+    differing = sorted(differing)
+
+    # The rest are proven equal by ABC on a miter of both netlists without the differing points
+    removed = "".join(f"delete -output gold/o:{pattern(point)} gate/o:{pattern(point)}\n" for point in differing)
+    ports = "".join(f"delete -output gate/o:{pattern('d:' + name)} gate/o:{pattern('c:' + name)}\n"
+                    f"add -input q:{name} 1 gold\n" for name in new)
+    yosys(folder, "miter", liberty,
           f"read_verilog {folder}/base_cut.v\nrename seg_top gold\nread_verilog {folder}/fix_paired.v\n"
           f"rename seg_top gate\nhierarchy -check\nflatten gold gate\ntechmap gold gate\nopt_clean gold gate\n"
-          f"rename -hide gold/w:* gate/w:*\n{ports}equiv_make gold gate equiv\nhierarchy -top equiv\n"
-          f"equiv_simple\nequiv_status\n")
+          f"{ports}{removed}miter -equiv -flatten gold gate miter\nhierarchy -top miter\ntechmap\nopt_clean\n"
+          f"aigmap\nwrite_aiger {folder}/miter.aig\n")
+    run(["yosys-abc", "-c", f"read_aiger {folder}/miter.aig; print_stats; iprove"], f"{folder}/miter_abc.log")
+    verdict = open(f"{folder}/miter_abc.log").read()
+    # iprove prints UNSATISFIABLE when the miter's output can never be 1
+    if not re.search(r"^UNSATISFIABLE", verdict, re.M):
+        raise SystemExit(f"ABC did not prove the remaining points equal, see {folder}/miter_abc.log")
 
-    text = open(f"{folder}/equiv.log").read()
-    found = re.search(r"Found (\d+) \$equiv cells in equiv:\s+Of those cells (\d+) are proven and (\d+) are unproven", text)
-    if not found:
-        raise SystemExit(f"no equiv_status summary in {folder}/equiv.log")
-    unproven = re.findall(r"^\s+Unproven \$equiv \S+: \\(\S+)_gold \\\S+_gate", text, re.M)
     renamed = sum(1 for line in open(f"{folder}/pairs.tsv") if len(set(line.rstrip("\n").split("\t"))) == 2
                   and not line.rstrip("\n").endswith("\t-"))
     with open(f"{folder}/compare.txt", "w") as handle:
         handle.write(f"registers paired under another name: {renamed}\n")
         handle.write(f"new registers: {' '.join(new) or 'none'}\n")
-        handle.write(f"points: {found.group(1)}, proven equal {found.group(2)}, not proven {found.group(3)}\n")
-        for point in unproven:
-            handle.write(f"not proven: {point}\n")
+        handle.write(f"points compared: {len(points)}, differing with a witness {len(differing)}, "
+                     f"the other {len(points) - len(differing)} proven equal by ABC\n")
+        for point in differing:
+            handle.write(f"differs: {point}\n")
     print(open(f"{folder}/compare.txt").read(), end="")
 
 

@@ -48,8 +48,8 @@ class Aiger:
                 self.constants[fields[1]] = int(fields[2])
         self.registers = sorted(name[2:] for name in self.input_names if name.startswith("q:"))
 
-    def evaluate(self, values):
-        mask = (1 << WIDTH) - 1
+    def evaluate(self, values, width=WIDTH):
+        mask = (1 << width) - 1
         nodes = {0: 0}
         for name, literal in self.input_names.items():
             nodes[literal >> 1] = values[name]
