@@ -353,15 +353,25 @@ PLAN_LAYOUT ?= $(BUILD)
 PLAN_PARASITICS ?= build/signoff/seg/parasitics
 PLAN_SYNTH ?= build/fixsyn/synth.v
 PLAN_FIX ?= flow/fix_plan/status_register.tcl
+PLAN_MAP ?= flow/fix_plan/status_register.map
 PLAN_LIBERTY := $(sort $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_TT_nldm_2*)))
 PLAN_NETS ?= net5893 net4542 _049960_ _049958_ _050000_ net6055 _056193_ _052217_ _004721_ _052242_ _018144_ \
 	_018148_ spare_c097_sdfhx1_0_scan_out
 PLAN_PINS ?= u_config.response_data\[80\]$$_SDFFE_PP0P_/D u_config.response_data\[84\]$$_SDFFE_PP0P_/D \
 	spare_c097_sdfhx1_0/D spare_c097_sdfhx1_0/SI spare_c097_sdfhx1_1/SI
-.PHONY: fix-plan-compare fix-plan-logic fix-plan-spares fix-plan-timing
+.PHONY: fix-plan-compare fix-plan-compare-layout fix-plan-logic fix-plan-spares fix-plan-timing
 fix-plan-compare:
 	@mkdir -p $(PLAN_FOLDER)
 	$(PYTHON) flow/fix_plan/compare_netlists.py $(PLAN_FOLDER) $(PLAN_LAYOUT)/synth.v $(PLAN_SYNTH) $(PLAN_LIBERTY)
+
+# The planned connections made on the base (fix-plan-spares) against the patched synthesis netlist
+fix-plan-compare-layout:
+	@mkdir -p $(PLAN_FOLDER)/layout
+	PLAN_INPUT=$(PLAN_FOLDER)/planned/final_planned.odb PLAN_VERILOG=$(PLAN_FOLDER)/planned/final_planned.v \
+	  openroad -threads 1 -no_init -exit flow/fix_plan/write_netlist.tcl
+	$(PYTHON) flow/fix_plan/compare_netlists.py --layout --map $(PLAN_MAP) $(PLAN_FOLDER)/layout \
+	  $(PLAN_FOLDER)/planned/final_planned.v \
+	  $(PLAN_SYNTH) $(PLAN_LIBERTY) $(MACRO_LIBS)
 
 fix-plan-logic:
 	@mkdir -p $(PLAN_FOLDER)

@@ -12,7 +12,15 @@ every other point equal on a miter of the two netlists (iprove), with the
 paired registers' outputs as shared free inputs. A register of the second
 netlist with no partner is new, and its points are left out.
 
-usage: compare_netlists.py FOLDER BASE_NETLIST FIX_NETLIST LIBERTY...
+With --layout the first netlist is a layout's (a planned fix's, written by
+OpenROAD): its physical-only cells are dropped, Yosys writes it again in the
+form of a synthesis netlist, and both are cut with --functional; its scan
+outputs are left out. --map FILE
+renames the second netlist's registers that the first builds differently
+(cut_registers.py). Registers of the first netlist with no partner, such as
+unused spare flops, are left out like new ones.
+
+usage: compare_netlists.py [--layout] [--map FILE] FOLDER BASE_NETLIST FIX_NETLIST LIBERTY...
 """
 import os
 import re
@@ -38,23 +46,37 @@ def run(command, log):
 def yosys(folder, name, liberty, body):
     script = os.path.join(folder, name + ".ys")
     with open(script, "w") as handle:
+        # Macros are cut, and their bus pins read only as black boxes
         for library in liberty:
-            handle.write(f"read_liberty -ignore_miss_func {library}\n")
+            if not os.path.basename(library).startswith("fake"):
+                handle.write(f"read_liberty -ignore_miss_func {library}\n")
         handle.write(body)
     run(["yosys", "-q", "-l", os.path.join(folder, name + ".log"), script], os.path.join(folder, name + ".out"))
 
 
-def main(folder, base, fix, liberty):
-    cut = os.path.join(HERE, "cut_registers.py")
-    for side, netlist in (("base", base), ("fix", fix)):
-        run([sys.executable, cut, netlist, f"{folder}/{side}_cut.v", f"{folder}/{side}_cut.txt"], f"{folder}/{side}_cut.out")
+def main(folder, base, fix, liberty, layout=False, mapping=None):
+    cut = [sys.executable, os.path.join(HERE, "cut_registers.py")] + (["--functional"] if layout else [])
+    cut_fix = cut + (["--map", mapping] if mapping else [])
+    if layout:
+        with open(f"{folder}/layout_cells.v", "w") as handle:
+            for line in open(base):
+                if not re.match(r"^\s*\S+ \S+ \(\);\s*$", line):
+                    handle.write(line)
+        script = "".join(f"read_liberty -lib {library}\n" for library in liberty)
+        with open(f"{folder}/layout.ys", "w") as handle:
+            handle.write(f"{script}read_verilog {folder}/layout_cells.v\nhierarchy -top seg_top\n"
+                         f"write_verilog -noattr {folder}/layout.v\n")
+        run(["yosys", "-q", "-l", f"{folder}/layout.log", f"{folder}/layout.ys"], f"{folder}/layout.out")
+        base = f"{folder}/layout.v"
+    for side, netlist, command in (("base", base, cut), ("fix", fix, cut_fix)):
+        run(command + [netlist, f"{folder}/{side}_cut.v", f"{folder}/{side}_cut.txt"], f"{folder}/{side}_cut.out")
         yosys(folder, f"aig_{side}", liberty,
               f"read_verilog {folder}/{side}_cut.v\nhierarchy -top seg_top\nflatten\ntechmap\nopt_clean\naigmap\n"
               f"opt_clean\nwrite_aiger -ascii -map {folder}/{side}.map {folder}/{side}.aag\n")
     run([sys.executable, os.path.join(HERE, "pair_registers.py"),
          f"{folder}/base.aag", f"{folder}/base.map", f"{folder}/base_cut.txt",
          f"{folder}/fix.aag", f"{folder}/fix.map", f"{folder}/fix_cut.txt", f"{folder}/pairs.tsv"], f"{folder}/pairs.log")
-    run([sys.executable, cut, fix, f"{folder}/fix_paired.v", f"{folder}/fix_paired.txt", f"{folder}/pairs.tsv"],
+    run(cut_fix + [fix, f"{folder}/fix_paired.v", f"{folder}/fix_paired.txt", f"{folder}/pairs.tsv"],
         f"{folder}/fix_paired.out")
 
     # Registers of the second netlist with no partner: their outputs are left out, and their QN is a free input
@@ -62,7 +84,13 @@ def main(folder, base, fix, liberty):
     alone = [line.split("\t")[0] for line in open(f"{folder}/pairs.tsv") if line.rstrip("\n").endswith("\t-")]
     base_registers = {line.split("\t")[1] for line in open(f"{folder}/base_cut.txt") if line.startswith("register")}
     new = [name for name in alone if name not in base_registers]
-    new_ports = {prefix + name for name in new for prefix in ("d:", "c:")}
+    partners = {line.rstrip("\n").split("\t")[1] for line in open(f"{folder}/pairs.tsv")}
+    unpaired = sorted(base_registers - partners)
+    new_ports = {prefix + name for name in new + unpaired for prefix in ("d:", "c:")}
+
+    # A layout's scan outputs come from its chains, which synthesis has not stitched yet
+    if layout:
+        new_ports |= {f"scan_out[{bit}]" for bit in range(64)} | {"scan_out"}
 
     # Points that differ: a shared random input on which the two netlists give different values is a witness.
     # Two runs of 16,384 inputs each miss a difference that needs eleven given input bits with odds of about 1 in
@@ -92,6 +120,10 @@ def main(folder, base, fix, liberty):
     removed = "".join(f"delete -output gold/o:{pattern(point)} gate/o:{pattern(point)}\n" for point in differing)
     ports = "".join(f"delete -output gate/o:{pattern('d:' + name)} gate/o:{pattern('c:' + name)}\n"
                     f"add -input q:{name} 1 gold\n" for name in new)
+    ports += "".join(f"delete -output gold/o:{pattern('d:' + name)} gold/o:{pattern('c:' + name)}\n"
+                     f"add -input q:{name} 1 gate\n" for name in unpaired)
+    if layout:
+        ports += "delete -output gold/o:scan_out gate/o:scan_out\n"
     yosys(folder, "miter", liberty,
           f"read_verilog {folder}/base_cut.v\nrename seg_top gold\nread_verilog {folder}/fix_paired.v\n"
           f"rename seg_top gate\nhierarchy -check\nflatten gold gate\ntechmap gold gate\nopt_clean gold gate\n"
@@ -108,6 +140,8 @@ def main(folder, base, fix, liberty):
     with open(f"{folder}/compare.txt", "w") as handle:
         handle.write(f"registers paired under another name: {renamed}\n")
         handle.write(f"new registers: {' '.join(new) or 'none'}\n")
+        handle.write(f"registers of the first netlist with no partner: {len(unpaired)}"
+                     f"{': ' + ' '.join(unpaired[:5]) if unpaired else ''}{' ...' if len(unpaired) > 5 else ''}\n")
         handle.write(f"points compared: {len(points)}, differing with a witness {len(differing)}, "
                      f"the other {len(points) - len(differing)} proven equal by ABC\n")
         for point in differing:
@@ -116,6 +150,14 @@ def main(folder, base, fix, liberty):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 5:
+    arguments = sys.argv[1:]
+    mapping = None
+    if "--map" in arguments:
+        position = arguments.index("--map")
+        mapping = arguments[position + 1]
+        del arguments[position:position + 2]
+    layout = "--layout" in arguments
+    arguments = [argument for argument in arguments if argument != "--layout"]
+    if len(arguments) < 4:
         raise SystemExit(__doc__)
-    main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:])
+    main(arguments[0], arguments[1], arguments[2], arguments[3:], layout=layout, mapping=mapping)

@@ -11,7 +11,18 @@ every output tied to a tie cell, which the AIGER writer leaves out of its map.
 A pair list (from pair_registers.py) renames each register to its partner in
 the other netlist, so that the ports of paired registers match.
 
-usage: cut_registers.py NETLIST OUTPUT_VERILOG OUTPUT_LIST [PAIRS]
+With --functional, as for a layout's netlist against a synthesis netlist,
+scan inputs and selects are left out (scan_en is low in functional mode) and
+a clock gate is written as logic, GCLK = CLK & (ENA | SE), so that the gate
+copies of the clock tree compare with the one gate of synthesis.
+
+--map FILE names registers that a fix builds differently, a line each: the
+register, the register of the other netlist that stands for it, and
+"inverted" where that one holds the complement (a spare flop whose QN is the
+value). The register takes the other's name, and an inverted one its
+complements on D and QN.
+
+usage: cut_registers.py [--functional] [--map FILE] NETLIST OUTPUT_VERILOG OUTPUT_LIST [PAIRS]
 """
 import re
 import sys
@@ -37,7 +48,16 @@ def port(prefix, name):
     return "\\" + prefix + ":" + name.replace(" ", "") + " "
 
 
-def main(source, target, listing, pairs=None):
+def main(source, target, listing, pairs=None, functional=False, mapping=None):
+    mapped = {}
+    inverted = set()
+    if mapping:
+        for line in open(mapping):
+            fields = line.split()
+            if len(fields) == 3 and not line.startswith("#"):
+                mapped[fields[0]] = fields[1]
+                if fields[2] == "inverted":
+                    inverted.add(fields[0])
     partner = {}
     if pairs:
         for line in open(pairs):
@@ -77,6 +97,10 @@ def main(source, target, listing, pairs=None):
             index += 1
         index += 1
         sequential = re.match(r"(DFF|SDF|DHL|DLL|ICG|fake)", cell)
+        if functional and cell.startswith("ICG"):
+            nets = dict(pins)
+            body.append(f"  assign {nets['GCLK']} = {nets['CLK']} & ({nets['ENA']} | {nets['SE']});")
+            continue
         if not sequential:
             body.append(line)
             for name, net in pins:
@@ -85,8 +109,11 @@ def main(source, target, listing, pairs=None):
                 body[-1] = body[-1].rstrip(",")
             body.append("  );")
             continue
+        flipped = False
         if cell.startswith(("DFF", "SDF")):
             name = register_name(instance)
+            flipped = name in inverted
+            name = mapped.get(name, name)
             name = partner.get(name, name)
             kind = "register"
         elif cell.startswith("ICG"):
@@ -100,6 +127,8 @@ def main(source, target, listing, pairs=None):
         names.add(name)
         kinds.append((kind, name, cell))
         for pin_name, net in pins:
+            if functional and kind == "register" and pin_name in ("SI", "SE"):
+                continue
             nets = bits(net)
             output = pin_name in ("QN", "Q", "GCLK") or pin_name.endswith("_out")
             for position, bit in enumerate(nets):
@@ -109,9 +138,14 @@ def main(source, target, listing, pairs=None):
                     label = port(label, name)
                 else:
                     label = port("p", f"{name}/{pin_name}{suffix}")
+                flip = "~" if flipped and pin_name in ("QN", "D") else ""
                 if output:
                     ports.append(("input", label))
-                    body.append(f"  assign {bit} = {label};")
+                    body.append(f"  assign {bit} = {flip}{label};")
+                elif flip:
+                    ports.append(("output", label))
+                    body.append(f"  assign {label} = ~{bit};")
+                    continue
                 else:
                     ports.append(("output", label))
                     if bit.strip() in ties:
@@ -136,6 +170,14 @@ def main(source, target, listing, pairs=None):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (4, 5):
+    arguments = sys.argv[1:]
+    mapping = None
+    if "--map" in arguments:
+        position = arguments.index("--map")
+        mapping = arguments[position + 1]
+        del arguments[position:position + 2]
+    functional = "--functional" in arguments
+    arguments = [argument for argument in arguments if argument != "--functional"]
+    if len(arguments) not in (3, 4):
         raise SystemExit(__doc__)
-    main(*sys.argv[1:])
+    main(*arguments, functional=functional, mapping=mapping)
