@@ -387,7 +387,7 @@ fix-plan-spares:
 	PLAN_INPUT=$(PLAN_LAYOUT)/final.odb PLAN_FIX=$(PLAN_FIX) PLAN_OUTPUT=$(PLAN_FOLDER)/planned/final_planned.odb \
 	  PLAN_USED=$(PLAN_FOLDER)/planned/spares_used.txt openroad -threads 2 -no_init -exit flow/fix_plan/apply_plan.tcl
 	$(MAKE) --no-print-directory spares CHECK_CORES=2 SPARES_INPUT=$(PLAN_FOLDER)/planned/final_planned.odb \
-	  SPARES_REPORTS=$(PLAN_FOLDER)/planned SPARES_USED="$$(cat $(PLAN_FOLDER)/planned/spares_used.txt)"
+	  SPARES_REPORTS=$(PLAN_FOLDER)/planned SPARES_USED="$$(tr '\n' ' ' < $(PLAN_FOLDER)/planned/spares_used.txt)"
 
 fix-plan-timing:
 	@mkdir -p $(PLAN_FOLDER)
@@ -439,7 +439,7 @@ fix-test: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
 signoff-fix: $(BUILD)/fix_final.gds $(FIX_SOURCE)/design.json
 	@status=0; \
 	$(MEASURE) fix_spares -- $(MAKE) --no-print-directory spares SPARES_INPUT=$(BUILD)/fix_final.odb \
-	  SPARES_REPORTS=$(BUILD)/fix/reports SPARES_USED="$$(cat $(BUILD)/fix/reports/fix_spares_used.txt)" || status=1; \
+	  SPARES_REPORTS=$(BUILD)/fix/reports SPARES_USED="$$(tr '\n' ' ' < $(BUILD)/fix/reports/fix_spares_used.txt)" || status=1; \
 	$(MEASURE) fix_scan_shift -- tb/scan_shift.sh $(BUILD)/fix_final.v || status=1; \
 	$(MEASURE) signoff_fix -- signoff run signoff/seg_fix.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) || status=1; \
 	exit $$status
