@@ -372,6 +372,8 @@ fix-plan-compare-layout:
 	$(PYTHON) flow/fix_plan/compare_netlists.py --layout --map $(PLAN_MAP) $(PLAN_FOLDER)/layout \
 	  $(PLAN_FOLDER)/planned/final_planned.v \
 	  $(PLAN_SYNTH) $(PLAN_LIBERTY) $(MACRO_LIBS)
+	@grep -q "differing with a witness 0," $(PLAN_FOLDER)/layout/compare.txt \
+	  || { echo "fix-plan-compare-layout: the planned netlist differs from the patched synthesis"; exit 1; }
 
 fix-plan-logic:
 	@mkdir -p $(PLAN_FOLDER)

@@ -85,7 +85,7 @@ def main(folder, base, fix, liberty, layout=False, mapping=None):
     base_registers = {line.split("\t")[1] for line in open(f"{folder}/base_cut.txt") if line.startswith("register")}
     new = [name for name in alone if name not in base_registers]
     partners = {line.rstrip("\n").split("\t")[1] for line in open(f"{folder}/pairs.tsv")}
-    unpaired = sorted(base_registers - partners)
+    unpaired = sorted(base_registers - partners - set(alone))
     new_ports = {prefix + name for name in new + unpaired for prefix in ("d:", "c:")}
 
     # A layout's scan outputs come from its chains, which synthesis has not stitched yet
