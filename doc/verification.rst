@@ -443,7 +443,9 @@ whose layout checks could not run. Lines were covered 882 of 882 and branches
 407 of 408 (the ``seg_activity`` arm that release 1.1 misses too). Mutants were
 caught 27 of 30 and 20 of 20, with release 1.1's three survivors, and none was
 drawn in the new flag's logic. Gate-level runs of release 1.2's RTL were not
-run, nor any synthesis of the whole patched design.
+run. The whole patched copy was synthesised with the base's settings for the
+Release 1.2 metal fix plan, which compares that netlist with the base's
+register by register and proves the planned spare logic against it.
 
 Continuous integration
 ----------------------
