@@ -353,6 +353,8 @@ PLAN_LAYOUT ?= $(BUILD)
 PLAN_PARASITICS ?= build/signoff/seg/parasitics
 PLAN_SYNTH ?= build/fixsyn/synth.v
 PLAN_FIX ?= flow/fix_plan/status_register.tcl
+PLAN_DATABASE ?= $(PLAN_LAYOUT)/final.odb
+PLAN_MODES ?= func shift
 PLAN_MAP ?= flow/fix_plan/status_register.map
 PLAN_LIBERTY := $(sort $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_TT_nldm_2*)))
 PLAN_NETS ?= net5893 net4542 _049960_ _049958_ _050000_ net6055 _056193_ _052217_ _004721_ _052242_ _018144_ \
@@ -393,8 +395,8 @@ fix-plan-spares:
 
 fix-plan-timing:
 	@mkdir -p $(PLAN_FOLDER)
-	for mode in func shift; do \
-	  SEG_INPUT=$(PLAN_LAYOUT)/final.odb PLAN_MODE=$$mode PLAN_FIX=$(PLAN_FIX) \
+	for mode in $(PLAN_MODES); do \
+	  SEG_INPUT=$(PLAN_DATABASE) PLAN_MODE=$$mode PLAN_FIX=$(PLAN_FIX) \
 	  PLAN_SPEF_SLOW=$(PLAN_PARASITICS)/SS.spef PLAN_SPEF_FAST=$(PLAN_PARASITICS)/FF.spef \
 	  PLAN_NETS="$(PLAN_NETS)" PLAN_PINS='$(PLAN_PINS)' \
 	  openroad -threads 2 -no_init -exit flow/fix_plan/plan_timing.tcl > $(PLAN_FOLDER)/timing_$$mode.txt 2>&1; \
