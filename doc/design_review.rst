@@ -239,3 +239,117 @@ worked by hand from the specification; nothing was timed or simulated for it.
        which the base revision needs once its layers are ordered; written in
        the specification.
      - This table.
+
+Release 1.2 metal fix
+---------------------
+
+The metal fix plan of release 1.2 (Release 1.2 metal fix plan) was reviewed
+from the specification, the interface and the plan alone, by working four
+cases through it: a configuration write between two bursts, the new logic on
+the worst path at SS, its hold at FF, and a core reset in mid-traffic. The
+review found every new term exact against the interface (the delta form
+new D = old D OR term included), the spare register built by the
+specification's recipe, the clusters within the spare rules and the chain
+kept whole, and worked the interface's example packets cycle by cycle
+through the plan's gates. Its faults are in the plan's evidence. Figures of
+the review were worked by hand; nothing was timed or simulated for it. The
+fix has not been scripted or routed, so every row below is open until the
+named run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The timing table mixes figures: it adds the estimated change of the
+       worst path through a net to the routed slack of what may be another
+       path. Three tapped nets lose 37 to 55 ps at SS while the endpoints
+       their new loads reach read +527.9 and +598.7 ps, and the summary and
+       the text name two different minima (+458 and +462.3 ps).
+     - medium
+     - Report each new endpoint and each tapped net from one timing source,
+       as from, through and to, with one minimum.
+     - Sign-off timing of both fixed revisions at SS and FF, both modes
+       (open).
+   * - M2
+     - The wire table takes the NAND2x1 figures of the specification for
+       every driver (AO22x1, NOR2x1, OAI21x1, INVx2, AND2x2), counts the
+       branches of one net as separate loads, and reads 54 and 55 ps on the
+       39 um wires where the specification's method gives about 56 and
+       57 ps.
+     - low
+     - Work each net's delay from its whole load and its driver's Liberty
+       view, or leave the column to the timing run.
+     - As M1, with the new nets' delays reported at their pins (open).
+   * - M3
+     - "Every hold slack that the plan changes grows" does not follow: new
+       gates make new paths, such as the core reset through the new AO22
+       into ``response_data[84]``, and the flop's own loop from QN back to
+       its D.
+     - medium
+     - Withdraw the claim and report the named paths from extracted wires.
+     - Hold at FF of both fixed revisions, both modes, with these paths
+       listed (open).
+   * - M4
+     - Every name and place of the plan comes from run 11's base. If the
+       ordered base differed, generated net names such as ``net5893`` would
+       join the wrong nets, and the plan's proofs would not see it.
+     - medium
+     - State which base is ordered, and list the plan's objects on it
+       before scripting.
+     - Run 12's base is byte-identical to run 11's (Run 12 record); the
+       object listing on run 12's base (open).
+   * - M5
+     - The plan's case "a packet to 0x06 in the cycle after a write that
+       sets the flag" cannot occur: a write to 0x06 never sets it, and the
+       next packet starts only after the response has left.
+     - low
+     - Restate it as each packet's own response (write 0x06 with 0x0001
+       answers 0x0000, with 0xFFFE answers 0x0001, read 0x07 answers 0
+       and sets the flag) and packets at the scheduler's closest spacing.
+     - Gate-level runs of the fixed netlist (open).
+   * - M6
+     - The planned netlist has run only the layout comparison: the status
+       case has run on RTL only, sign-off's ``equiv`` has not run, and the
+       chain through the used spare flop is checked by its connections
+       only.
+     - medium
+     - Gate-level runs covering the interface's example packets, packets
+       between bursts, a core reset with the flag set and in the cycle of a
+       bad read, a link reset with the flag set (the flag stays), reserved
+       packets and data headers with address bits at 0x07 or above (the
+       flag stays); the scan shift simulation through the used flop.
+     - The fixed revisions' sign-off (bench, gatesim, equiv, rtl) and own
+       checks (open).
+   * - M7
+     - Several x1 drivers gain 37 to 40 um of wire (two new gates, an INVx1
+       of the base, a register's QN and the spare flop's QN with five pins),
+       and the plan gives no slew, capacitance or fanout figures; it uses
+       no spare BUFx2.
+     - low
+     - Report the limits of the new and loaded nets, and put a spare BUFx2
+       on any that fails.
+     - Sign-off's electrical check on both fixed revisions (open).
+   * - M8
+     - The plan does not say how dont_touch spares and tie nets are taken
+       off their ties and rewired.
+     - low
+     - The fix stage's ``fix::take_spare`` sets dont_touch aside for its
+       edits; the fix script says so.
+     - The spare check on the fixed layouts with the used cells listed
+       (open).
+   * - M9
+     - The ECO revision was not timed in shift mode, where the hop into
+       the used flop is the thinnest hold near the fix (+10.8 ps), and the
+       used spares, untestable before, now carry function that no test
+       pattern covers.
+     - low
+     - Time the ECO revision in shift mode; list the new logic's faults as
+       untested.
+     - The ECO fix revision's sign-off in shift mode (open); known
+       weakness.
