@@ -284,6 +284,8 @@ eco-checks: $(BUILD)/eco_final.gds
 	  SPARES_REPORTS=$(BUILD)/eco/reports || status=1; \
 	$(MEASURE) eco_spares_test -- $(MAKE) --no-print-directory spares-test SPARES_INPUT=$(BUILD)/eco_final.odb \
 	  SPARES_REPORTS=$(BUILD)/eco/reports || status=1; \
+	$(MEASURE) eco_spares_used_test -- $(MAKE) --no-print-directory spares-used-test SPARES_INPUT=$(BUILD)/eco_final.odb \
+	  SPARES_REPORTS=$(BUILD)/eco/reports || status=1; \
 	$(MEASURE) eco_flow_clocks -- $(MAKE) --no-print-directory flow-clocks FLOW_INPUT=$(BUILD)/eco_final.odb \
 	  FLOW_SDC=constraints/seg_eco_func.sdc FLOW_REPORTS=$(BUILD)/eco/reports || status=1; \
 	$(MEASURE) eco_scan_shift -- tb/scan_shift.sh $(BUILD)/eco_final.v || status=1; \
@@ -299,6 +301,106 @@ eco-checks: $(BUILD)/eco_final.gds
 .PHONY: signoff-eco
 signoff-eco: eco-checks
 	signoff run signoff/seg_eco.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) $(RELEASE)
+
+# Release 1.2's function change (STATUS register, new ID) as a patch on a copy of the frozen RTL, model, bench and
+# cases in $(FIX_SOURCE). The copy's cases are generated again by its own model, and its design.json names its own
+# files, so that signoff/seg_fix.toml judges the patched function. The copy is made again when the patch or a
+# frozen input changes.
+FIX_PATCH ?= eco/status_register.patch
+FIX_CASE ?= status
+FIX_SOURCE := $(BUILD)/fix_source
+FIX_FROZEN := design.json $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.sh tb/models/*.sv tests/cases/*))
+# The locked goal of the workload's burst rate (signoff/seg.limits.toml)
+FIX_BURST_CYCLES := 68
+.PHONY: fix-source fix-test-model fix-bench fix-case-frozen-rtl
+fix-source: $(FIX_SOURCE)/design.json
+
+$(FIX_SOURCE)/design.json: FORCE
+	$(call stage,fix_source,$(FIX_PATCH) flow/fix_source.py $(FIX_FROZEN),\
+	  rm -rf $(FIX_SOURCE) && mkdir -p $(FIX_SOURCE)/tests \
+	  && cp -r rtl model tb design.json $(FIX_SOURCE) && cp -r tests/cases $(FIX_SOURCE)/tests \
+	  && rm -rf $(FIX_SOURCE)/model/__pycache__ \
+	  && patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FIX_SOURCE) < $(FIX_PATCH) \
+	  && $(PYTHON) $(FIX_SOURCE)/model/gen_cases.py \
+	  && { diff -rq tests/cases $(FIX_SOURCE)/tests/cases || true; } \
+	  && $(PYTHON) flow/fix_source.py design $(FIX_SOURCE))
+
+# The patched model's unit tests, with the copy's cases checked against a fresh generation
+fix-test-model: $(FIX_SOURCE)/design.json
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(FIX_SOURCE)/model
+
+# Every run of the patched bench on the patched RTL, then each run's time and the workload's burst rate
+fix-bench: $(FIX_SOURCE)/design.json
+	signoff run signoff/seg_fix.toml --only design,bench -j 2 --out $(FIX_SOURCE)/bench
+	$(PYTHON) flow/fix_source.py bench $(FIX_SOURCE)/bench $(FIX_BURST_CYCLES)
+
+# The new case on release 1.1's frozen RTL, with the copy's bench and cases: every run of it must fail on its
+# records. Sign-off's own verdict is FAIL here by design, so the recipe judges its report instead.
+fix-case-frozen-rtl: $(FIX_SOURCE)/design.json
+	@rm -rf $(FIX_SOURCE)/frozen_rtl
+	$(PYTHON) flow/fix_source.py frozen $(FIX_SOURCE) $(FIX_CASE) $(FIX_SOURCE)/design_frozen_rtl.json
+	signoff run signoff/seg_fix.toml --only bench -j 2 -D design_json=$(FIX_SOURCE)/design_frozen_rtl.json \
+	  --out $(FIX_SOURCE)/frozen_rtl > $(FIX_SOURCE)/frozen_rtl.log 2>&1 || true
+	@cat $(FIX_SOURCE)/frozen_rtl.log
+	$(PYTHON) flow/fix_source.py frozen-verdict $(FIX_SOURCE)/frozen_rtl $(FIX_CASE)
+
+# Release 1.2's metal fix plan (Release 1.2 metal fix plan), on a base layout and its synthesis netlist in
+# PLAN_LAYOUT, sign-off's parasitics of that layout in PLAN_PARASITICS and the patched copy's synthesis netlist in
+# PLAN_SYNTH. fix-plan-compare pairs the registers of the two synthesis netlists by function and proves every pair's
+# next state equal or different; the rest take the plan's spare logic, connections and timing.
+PLAN_FOLDER ?= build/fixplan
+PLAN_LAYOUT ?= $(BUILD)
+PLAN_PARASITICS ?= build/signoff/seg/parasitics
+PLAN_SYNTH ?= build/fixsyn/synth.v
+PLAN_FIX ?= flow/fix_plan/status_register.tcl
+PLAN_DATABASE ?= $(PLAN_LAYOUT)/final.odb
+PLAN_MODES ?= func shift
+PLAN_MAP ?= flow/fix_plan/status_register.map
+PLAN_LIBERTY := $(sort $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_TT_nldm_2*)))
+PLAN_NETS ?= net5893 net4542 _049960_ _049958_ _050000_ net6055 _056193_ _052217_ _004721_ _052242_ _018144_ \
+	_018148_ spare_c097_sdfhx1_0_scan_out
+PLAN_PINS ?= u_config.response_data\[80\]$$_SDFFE_PP0P_/D u_config.response_data\[84\]$$_SDFFE_PP0P_/D \
+	spare_c097_sdfhx1_0/D spare_c097_sdfhx1_0/SI spare_c097_sdfhx1_1/SI
+.PHONY: fix-plan-compare fix-plan-compare-layout fix-plan-logic fix-plan-spares fix-plan-timing
+fix-plan-compare:
+	@mkdir -p $(PLAN_FOLDER)
+	$(PYTHON) flow/fix_plan/compare_netlists.py $(PLAN_FOLDER) $(PLAN_LAYOUT)/synth.v $(PLAN_SYNTH) $(PLAN_LIBERTY)
+
+# The planned connections made on the base (fix-plan-spares) against the patched synthesis netlist
+fix-plan-compare-layout:
+	@mkdir -p $(PLAN_FOLDER)/layout
+	PLAN_INPUT=$(PLAN_FOLDER)/planned/final_planned.odb PLAN_VERILOG=$(PLAN_FOLDER)/planned/final_planned.v \
+	  openroad -threads 1 -no_init -exit flow/fix_plan/write_netlist.tcl
+	$(PYTHON) flow/fix_plan/compare_netlists.py --layout --map $(PLAN_MAP) $(PLAN_FOLDER)/layout \
+	  $(PLAN_FOLDER)/planned/final_planned.v \
+	  $(PLAN_SYNTH) $(PLAN_LIBERTY) $(MACRO_LIBS)
+	@grep -q "differing with a witness 0," $(PLAN_FOLDER)/layout/compare.txt \
+	  || { echo "fix-plan-compare-layout: the planned netlist differs from the patched synthesis"; exit 1; }
+
+fix-plan-logic:
+	@mkdir -p $(PLAN_FOLDER)
+	$(PYTHON) flow/fix_plan/spare_liberty.py $(PLAN_FOLDER)/spare_ss.lib \
+	  $(filter %INVBUF_LVT_SS_nldm_220122.lib.gz %SIMPLE_LVT_SS_nldm_211120.lib.gz %AO_LVT_SS_nldm_211120.lib.gz \
+	  %OA_LVT_SS_nldm_211120.lib.gz,$(SEG_SLOW_LIBS))
+	yosys -q -l $(PLAN_FOLDER)/prove_logic.log \
+	  -p "read_liberty -ignore_miss_func $(PLAN_FOLDER)/spare_ss.lib; script flow/fix_plan/prove_logic.ys"
+	@grep -q "SAT proof finished - no model found: SUCCESS" $(PLAN_FOLDER)/prove_logic.log && echo "fix-plan-logic: PASS"
+
+fix-plan-spares:
+	@mkdir -p $(PLAN_FOLDER)/planned
+	PLAN_INPUT=$(PLAN_LAYOUT)/final.odb PLAN_FIX=$(PLAN_FIX) PLAN_OUTPUT=$(PLAN_FOLDER)/planned/final_planned.odb \
+	  PLAN_USED=$(PLAN_FOLDER)/planned/spares_used.txt openroad -threads 2 -no_init -exit flow/fix_plan/apply_plan.tcl
+	$(MAKE) --no-print-directory spares CHECK_CORES=2 SPARES_INPUT=$(PLAN_FOLDER)/planned/final_planned.odb \
+	  SPARES_REPORTS=$(PLAN_FOLDER)/planned SPARES_USED="$$(tr '\n' ' ' < $(PLAN_FOLDER)/planned/spares_used.txt)"
+
+fix-plan-timing:
+	@mkdir -p $(PLAN_FOLDER)
+	for mode in $(PLAN_MODES); do \
+	  SEG_INPUT=$(PLAN_DATABASE) PLAN_MODE=$$mode PLAN_FIX=$(PLAN_FIX) \
+	  PLAN_SPEF_SLOW=$(PLAN_PARASITICS)/SS.spef PLAN_SPEF_FAST=$(PLAN_PARASITICS)/FF.spef \
+	  PLAN_NETS="$(PLAN_NETS)" PLAN_PINS='$(PLAN_PINS)' \
+	  openroad -threads 2 -no_init -exit flow/fix_plan/plan_timing.tcl > $(PLAN_FOLDER)/timing_$$mode.txt 2>&1; \
+	done
 
 # A metal-only fix of the base's final layout from its spare cells (specification, Spare cells): FIX names the
 # fix, which rewires spare cells and changes no cell, then fill and stream; signoff-fix runs the spare check with
@@ -338,10 +440,10 @@ fix-test: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
 	done; \
 	[ $$status = 0 ] && echo "FIX TEST PASS" || echo "FIX TEST FAIL"; exit $$status
 
-signoff-fix: $(BUILD)/fix_final.gds
+signoff-fix: $(BUILD)/fix_final.gds $(FIX_SOURCE)/design.json
 	@status=0; \
 	$(MEASURE) fix_spares -- $(MAKE) --no-print-directory spares SPARES_INPUT=$(BUILD)/fix_final.odb \
-	  SPARES_REPORTS=$(BUILD)/fix/reports SPARES_USED="$$(cat $(BUILD)/fix/reports/fix_spares_used.txt)" || status=1; \
+	  SPARES_REPORTS=$(BUILD)/fix/reports SPARES_USED="$$(tr '\n' ' ' < $(BUILD)/fix/reports/fix_spares_used.txt)" || status=1; \
 	$(MEASURE) fix_scan_shift -- tb/scan_shift.sh $(BUILD)/fix_final.v || status=1; \
 	$(MEASURE) signoff_fix -- signoff run signoff/seg_fix.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) || status=1; \
 	exit $$status
@@ -359,7 +461,7 @@ floorplan-test: $(BUILD)/eco_final.odb
 # The project's own checks of the targets that sign-off does not measure
 .PHONY: own-checks final-floorplan vt-mix clock-report-test
 own-checks:
-	@status=0; for check in clock-report clock-report-test spares spares-test spares-stages flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix rtl-hold-test; do \
+	@status=0; for check in clock-report clock-report-test spares spares-test spares-used-test spares-stages flow-clocks scan-shift xcheck final-floorplan scan-enable vt-mix rtl-hold-test; do \
 	  $(MEASURE) $$check -- $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -436,14 +538,15 @@ clock-report-test: $(CLOCK_INPUT)
 	  && grep -qx 'CLOCK REPORT FAIL' $(CLOCK_REPORTS)/clock_report_test.txt && echo "CLOCK REPORT TEST PASS"
 
 # Spare cells against the specification's figures: clusters and their mix, ties, keep flags, spare registers on the
-# tree and the chains, and the largest distance from a row to a cluster. The report's last line decides.
+# tree and the chains, and the largest distance from a row to a cluster with no cell in use. The report's last line
+# decides.
 # SPARES_INPUT and SPARES_REPORTS name another revision's, and an existing database is taken as it is.
 SPARES_INPUT ?= $(BUILD)/final.odb
 SPARES_REPORTS ?= $(BUILD)/reports
 # Spare cells that a metal-only fix has taken into use (none on the base and the ECO revision)
 SPARES_USED ?=
 SPARES_CHECK := openroad -threads $(CHECK_CORES) -no_init -exit flow/check_spares.tcl 2>&1 | grep -v '^\[INFO'
-.PHONY: spares spares-test spares-stages
+.PHONY: spares spares-test spares-used-test spares-stages
 spares: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
 	@mkdir -p $(SPARES_REPORTS); \
 	SEG_INPUT=$(SPARES_INPUT) SEG_SPARE_USED="$(SPARES_USED)" $(SPARES_CHECK) | tee $(SPARES_REPORTS)/spares_check.txt || true; \
@@ -457,6 +560,27 @@ spares-test: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
 	grep '^Removed cluster $(SPARES_DROP): ' $(SPARES_REPORTS)/spares_test.txt \
 	  && grep '^FAIL: cluster $(SPARES_DROP) is missing' $(SPARES_REPORTS)/spares_test.txt \
 	  && test "$$(tail -1 $(SPARES_REPORTS)/spares_test.txt)" = "SPARE CHECK FAIL" && echo "SPARE CHECK TEST PASS"
+
+# With an INVx2 and a BUFx2 of each cluster of SPARES_TAKE taken into use and listed in the session, the check must
+# fail on the distance alone and name the row point, while the same layout as it is passes. The two clusters stand
+# one above the other in the south tier's west channel, so that without them part of the channel's rows lies more
+# than 30 um from any cluster.
+SPARES_TAKE ?= spare_c020 spare_c026
+spares-used-test: | $(if $(wildcard $(SPARES_INPUT)),,$(SPARES_INPUT))
+	@mkdir -p $(SPARES_REPORTS); report=$(SPARES_REPORTS)/spares_used_test.txt; \
+	SEG_INPUT=$(SPARES_INPUT) $(SPARES_CHECK) > $(SPARES_REPORTS)/spares_used_test_clean.txt || true; \
+	SEG_INPUT=$(SPARES_INPUT) SEG_SPARE_TAKE="$(SPARES_TAKE)" $(SPARES_CHECK) > $$report || true; \
+	status=0; \
+	for prefix in $(SPARES_TAKE); do \
+	  grep -q "^Taken in cluster $$prefix: " $$report && grep -q "^Unused: .*left out of the distance: .*$$prefix (" $$report \
+	    || { echo "spares-used-test: $$prefix was not taken or not left out"; status=1; }; \
+	done; \
+	grep '^FAIL: row point at [0-9.]* [0-9.]* is [0-9.]* um from the nearest unused complete cluster ' $$report || status=1; \
+	grep -qx 'Faults: distance 1' $$report || { echo "spares-used-test: faults other than the distance, or none"; status=1; }; \
+	test "$$(tail -1 $$report)" = "SPARE CHECK FAIL" || status=1; \
+	test "$$(tail -1 $(SPARES_REPORTS)/spares_used_test_clean.txt)" = "SPARE CHECK PASS" \
+	  || { echo "spares-used-test: the layout without spares taken did not pass"; status=1; }; \
+	[ $$status = 0 ] && echo "SPARE USED TEST PASS" || { echo "SPARE USED TEST FAIL"; exit 1; }
 
 # Clusters and keep flags on every saved stage database from the spares stage on, with the spare count and the
 # checksum of the spares' masters and places of each against the first. Chains and the tree are left out, since the
@@ -526,10 +650,11 @@ check-floorplan:
 FORCE:
 
 # Continuous integration, the README's test command: model, bench with coverage and mutants,
-# four-state check, the flow through global placement and the early sign-off run
+# four-state check, release 1.2's patched model, bench and new case on the frozen RTL, the flow through
+# global placement and the early sign-off run
 .PHONY: ci test-model bench xcheck early
-ci: test-model bench xcheck ci-flow early
-	@echo "ci: 5 passed, 0 failed"
+ci: test-model bench xcheck fix-test-model fix-bench fix-case-frozen-rtl ci-flow early
+	@echo "ci: 8 passed, 0 failed"
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -235,8 +235,17 @@ FIRM with its supply pins connected; every spare flop clocked from a leaf of
 a clock tree, its select driven from ``scan_en``, its scan input driven and
 its QN feeding a chain; and the largest distance in x plus y from any point
 of a standard-cell row (sampled every 1 um) to the middle of a complete
-cluster within 30 um. Its last line decides. ``make spares-test`` removes one
-whole cluster in the session and requires the check to fail and name it.
+cluster with no cell in use within 30 um. A cell is in use when a fix lists
+it as used, or when the check finds a gate input or flop D off the tie net, a
+gate output with a load, or a flop QN on a functional pin. The count of 148
+stays a count of complete clusters by their cells. Its last line decides.
+``make spares-test`` removes one whole cluster in the session and requires
+the check to fail and name it. ``make spares-used-test`` takes an INVx2 and a
+BUFx2 of ``spare_c020`` and of ``spare_c026`` into use in the session
+(``SEG_SPARE_TAKE``: the inverter's input moves from the tie net to the
+buffer's output) and lists them as used. The check must then fail on the
+distance alone and name the row point, and the same layout without the
+option must pass.
 ``make spares-stages`` runs the cluster and keep part on every saved stage
 database from the spares stage to the final layout and requires the same
 cells, masters, flags and places at each.
@@ -273,6 +282,53 @@ Listing an unused spare and a clock buffer failed the check, naming both.
 Run 12 ran this check in ``make signoff`` on both revisions, and it passed.
 ``spares-stages`` skipped a stage whose database was missing; it now fails
 there.
+
+Up to commit f8a442f the distance and the reach figures counted every
+complete cluster, used or not, so the distance could not grow as a fix took
+spares. Since commit 360e353 a cluster with a cell in use is left out of
+both, and the check prints the number of unused complete clusters and the
+clusters left out with their cells in use. These runs were made after that
+change on run 11's final layouts and on the rehearsed fix (Run 11 record).
+Each check run took 12 to 21 s and 0.67 GB on one or two threads, with
+another layout run on the machine.
+
+=============================  ===========  ======  =================================================
+command                        layout       result  figures
+=============================  ===========  ======  =================================================
+``make spares``                base         pass    148 complete, 148 unused, largest distance 27.0 um
+``make spares``                ECO          pass    148 complete, 148 unused, 27.0 um
+``make spares``, used list     fix          pass    148 complete, 147 unused, ``spare_c130`` left out,
+                                                    27.0 um
+``make spares-used-test``      base, ECO    pass    146 unused, check failed on the distance alone:
+                                                    51.9 um at 23.49, 77.08 um to ``spare_c011``
+``make spares-test``           base, ECO    pass    ``spare_c010`` missing, 28.9 um
+=============================  ===========  ======  =================================================
+
+All distances are at the same row point (23.49, 77.08 um) except those of
+``spares-test``. ``spares-used-test`` took 22 to 28 s, so it runs beside
+``spares-test`` in ``own-checks`` and ``eco-checks``. It failed as it must
+with the check of commit f8a442f, which ignores ``SEG_SPARE_TAKE``, and with
+``spare_c010`` taken alone, which leaves the distance at 28.9 um. On copies
+of the check changed in the session, the taken cells left unlisted failed the
+check on two used outputs, two untied inputs and the distance, with both
+clusters still left out. With ``spare_c130_sdfhx1_0``'s QN moved onto
+``spare_c131_nand2x1_0/A``, both clusters were left out, the first for its
+flop's QN alone, and the check failed on the used QN, the untied input and
+the distance (30.1 um).
+
+The check was also run on the base with each of the 148 clusters taken
+alone (its INVx2 and BUFx2). For 57 clusters the largest distance rose above
+30 um, from 30.1 um (``spare_c131``) to 41.0 um (``spare_c000`` and
+``spare_c138``), and the check failed on the distance alone. The other 91
+passed. The 57 are the lower row of the south margin and the upper row of the
+north margin (ten each), 34 in the pin channels of the two tiers and three at
+the west end of the middle band. For 31 of them the reach figures also find
+functional cells with no unused cluster within 30 um, up to 123 cells
+(``spare_c127``).
+
+Not run after the change: ``spares-stages`` (the check's keep scope, which
+has no distance, and the stage databases were not at hand), ``signoff-fix``,
+and ``own-checks`` and ``eco-checks`` as a whole.
 
 Metal-only fix stage
 --------------------
@@ -329,6 +385,100 @@ register; it names it first. With no fault (``RTL_FAULTS=none``) the check
 passes and the test fails, as it must. The test is one of the own checks of
 ``make signoff``, and in run 12 both copies of that run's base failed alike.
 
+Release 1.2's function change
+-----------------------------
+
+Release 1.2 adds ``STATUS`` and the new ``ID`` (Budgerigar-SEG interface,
+section Release 1.2: STATUS and ID). The frozen ``rtl/``, ``model/``, ``tb/``,
+``tests/cases/`` and ``design.json`` stay as release 1.1 left them, and the
+change is one patch, ``eco/status_register.patch``, against them.
+``make fix-source`` copies them into ``build/seg/fix_source``, applies the
+patch with no fuzz, generates the copy's cases again with its own generator and
+rewrites the copy's ``design.json`` to name the copy's files. It runs again
+when the content of the patch, of ``flow/fix_source.py`` or of a frozen input
+changes. Sign-off reads the paths of ``design.json`` from the project's root and
+runs every bench there, so the patch gives the bench a ``+cases`` option and
+each run of the copy names the copy's cases with it. ``signoff/seg_fix.toml``
+takes the copy's ``design.json`` as its design.
+
+Of the committed cases only ``hazards.exp`` changes, in its three responses of
+``ID``. Its read of 0x06 comes before its reads of unused addresses, and its
+write of 0xBEEF to 0x06 clears the flag again, so its ``STATUS`` responses stay
+0. The new case ``status`` covers the rest.
+
+==========  ======  ======  ========  ==============================================
+case        beats   bursts  records   what it exercises
+==========  ======  ======  ========  ==============================================
+status      819     45      569       reads and writes of 0x00 to 0x06 with the flag
+                                      clear, a read of 0x07 and a write of 0xFF between
+                                      bursts, a read or write of 0x08, 0x10, 0x20, 0x40
+                                      and 0x80 each from a clear flag, a write to
+                                      ``STATUS`` with bit 0 clear, clearing writes of
+                                      0x0001 and 0xFFFF, a write of 1 to 0x80, ``ID``
+                                      reads, and two core resets with the flag set, one
+                                      with the records of four bursts in flight and
+                                      one after a drain
+==========  ======  ======  ========  ==============================================
+
+The generator checks that the case's ``STATUS`` reads return both 0 and 1, that
+every ``ID`` read gives 0x5E15, and that the model holds the flag set at both
+core resets. The patched unit tests add seven hand-worked checks, and the
+existing check of register reads and writes now expects 0x5E15.
+
+* ``ID`` reads 0x5E15.
+* A read of 0x07 sets the flag, and so does a write of 1 to 0xFF.
+* Every address from 0x07 to 0xFF sets it, by a read and by a write, and no
+  address from 0x00 to 0x06 does.
+* A write to ``STATUS`` with bit 0 at 1 clears it and answers 0.
+* A write with bit 0 at 0 leaves it set and answers 1.
+* A core reset clears it, and a link reset does not.
+
+Sign-off takes twelve bench runs at most, and release 1.1 already has twelve.
+A run of the patched bench may therefore name a list of cases
+(``+case=reset_core,status``). The bench runs them in order, with a drain, a
+quiet gap of 1,000 link cycles and a core reset of the minimum length between
+them, so every record of the first case is checked as it was alone. The run
+``case=reset_core ready=drops seed=5`` of release 1.1 becomes
+``case=reset_core,status ready=drops seed=5``, and its ``reset_core`` part
+printed line for line what the frozen run printed, up to the added reset.
+
+=========================  ==========================================================
+target                     result
+=========================  ==========================================================
+``fix-test-model``         34 passed in 1.3 s
+``fix-bench``              design 14 of 14, bench 16 of 16, 12 of 12 runs passing,
+                           ``bench_burst_cycles`` 68, 0.9 to 1.4 s of simulation
+                           over all runs (no run above 0.27 s), about 21 s in all
+``fix-case-frozen-rtl``    the status case fails on release 1.1's RTL, as it must,
+                           with 16 records that differ, all responses at 0x00 and
+                           0x06; about 17 s
+=========================  ==========================================================
+
+``fix-case-frozen-rtl`` takes the runs of the copy that name the case, runs
+the case alone with the copy's bench and cases on the frozen ``rtl/``, and
+passes only if every such run fails and every error that it prints is a record
+that differs from the expected one. Each check was seen to fail on a bad
+input. ``fix-case-frozen-rtl`` failed with the case left out of the bench, with
+the case's files missing from the copy (the run failed on "cannot open", not
+on a record) and when judged on the patched RTL's report, where the case
+passes. ``fix-bench`` failed on a patch whose RTL clears the flag on data bit
+1, in the status part of its ``reset_core`` run, and on one whose model does,
+where ``fix-test-model`` also failed 2 of 34. A model that counts 0x06 as
+unused stopped ``fix-source`` itself, in the generator's check of the
+``STATUS`` reads. The burst rate check failed when given 67 as its bound.
+
+The status case alone also passed on the patched RTL with ``ready`` high,
+``ready=hold seed=3``, ``idle=20 seed=4`` and ``ready=drops seed=12
+idle=10``, run by hand. Sign-off's coverage and mutants ran once on the same
+patched copy, in a whole run of ``signoff/seg_fix.toml`` with no layout built,
+whose layout checks could not run. Lines were covered 882 of 882 and branches
+407 of 408 (the ``seg_activity`` arm that release 1.1 misses too). Mutants were
+caught 27 of 30 and 20 of 20, with release 1.1's three survivors, and none was
+drawn in the new flag's logic. Gate-level runs of release 1.2's RTL were not
+run. The whole patched copy was synthesised with the base's settings for the
+Release 1.2 metal fix plan, which compares that netlist with the base's
+register by register and proves the planned spare logic against it.
+
 Continuous integration
 ----------------------
 
@@ -339,7 +489,9 @@ minutes of CPU), against 3 min 59 s without coverage. Coverage runs beside the
 mutants (about 250 s), so it adds about a minute of CPU and little wall time.
 With the flow through global placement at about 12 minutes, CI stays within
 its 20 minutes if the model tests, the four-state check and the early sign-off
-run take under about 4 minutes together.
+run take under about 4 minutes together. Release 1.2's ``fix-test-model``,
+``fix-bench`` and ``fix-case-frozen-rtl`` add 38 s of wall time from an empty
+copy on 2 cores.
 
 Known weaknesses
 ----------------
@@ -375,9 +527,13 @@ Known weaknesses
   spare gate at 30 um and for an enabled register with reset are worked by
   hand, not made, timed on extracted wires or simulated, and no functional fix
   with its RTL change has been taken through sign-off.
-* The spare check counts a cluster as complete by its cells, whether a fix
-  uses some of them or not, so the largest distance to a cluster does not
-  grow as spares are used.
+* Release 1.2's status case runs in one sign-off run only, after
+  ``reset_core`` with one-cycle drops of ``ev_ready``, because sign-off takes
+  twelve runs at most. Its other ready modes were run by hand.
+* 57 of the 148 clusters are each the only cluster within 30 um of some row
+  points (Spare cells above), so a fix that uses any cell of one of them
+  fails the spare check on the distance. No rule yet says what a fixed layout
+  may do there.
 * The buffer check takes a packet whose header the reader has read ahead as
   still held in the buffer. The interface implies this (the buffer is full
   until a packet has been read) but does not say it.

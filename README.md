@@ -158,6 +158,7 @@ Each run's record in `runs/` names its commit.
 | `rtl/` | SystemVerilog, one module per file, macros and special cells behind `seg_ram_*`, `seg_clock_gate`, `seg_sync` |
 | `model/` | reference model, case generator and its unit tests |
 | `tests/cases/` | the model's generated cases (do not edit; run `python3 model/gen_cases.py`) |
+| `eco/` | release 1.2's function change (`STATUS`, `ID` 0x5E15) as a patch on the frozen RTL, model and bench, applied to a copy by `make fix-source` |
 | `tb/` | testbench, four-state check, scan shift simulation, own model of `fakeregfile_64x64` |
 | `constraints/` | SDC for the `func` and `shift` modes, and the ECO's functional SDC |
 | `flow/` | ORFS synthesis settings, the project's Tcl stages and its own checks of the layout |
@@ -178,9 +179,11 @@ Only the ASAP7 kit is used.
 
 This is what `.ci/run` calls after installing its packages. It runs the model's
 unit tests, `signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants`,
-the four-state check, the flow through global placement with the floorplan
-and scan check, and `signoff run --early` on the placed database. It takes
-about 20 minutes.
+the four-state check, release 1.2's patched model tests and bench and its new
+case on release 1.1's RTL (`fix-test-model`, `fix-bench`,
+`fix-case-frozen-rtl`, 38 s together from an empty copy), the flow through
+global placement with the floorplan and scan check, and `signoff run --early`
+on the placed database. It takes about 20 minutes.
 
 `make place` runs the flow to detailed placement and `make final` on to the
 base revision's GDS; `make eco` builds the ECO revision on it
@@ -207,8 +210,9 @@ constraints as the flow's stages read them, and a held scan enable stops
 them), the scan shift simulation through every chain of the final netlist,
 the spare check (clusters, mix, ties, unused outputs, spare flop outputs on
 scan inputs alone, keep flags, leaf clocks, chains and the largest distance to
-a cluster, with `spares-test`, in which a removed cluster
-fails, and `spares-stages` on every saved stage on the base), the floorplan
+a cluster with no cell in use, with `spares-test`, in which a removed cluster
+fails, `spares-used-test`, in which two clusters taken into use fail on the
+distance, and `spares-stages` on every saved stage on the base), the floorplan
 and scan check against each revision's pin sides (with `floorplan-test`, in
 which the ECO layout fails against the base's), the scan
 enable's connections (with a test that breaks them, on the base) and the SLVT
@@ -240,7 +244,12 @@ held), and `make signoff-fix` checks it: the spare check with the used cells
 listed, the scan shift simulation and `signoff/seg_fix.toml`, which holds the
 base layers frozen. `make fix-test` shows the stage stopping on five bad
 fixes. Neither is part of `make signoff` (integration notes, Spare cells and
-metal-only fixes).
+metal-only fixes). Since release 1.2's patch, `signoff/seg_fix.toml` judges
+the patched copy's function (`make fix-source`), so it serves the metal fix of
+that change. The rehearsed scan-path fix, which changes no function, no longer
+matches it. `make fix-bench` and `make fix-case-frozen-rtl` run the patched
+bench and the new case on release 1.1's RTL (Budgerigar-SEG verification,
+Release 1.2's function change).
 `make views` writes the hand-off views of each
 revision into `build/seg/views/REVISION` (LEF, netlist, SPEF per corner,
 Liberty for max and min analysis at SS and FF, SDC of both modes) and checks
