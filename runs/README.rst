@@ -20,6 +20,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 09   10aec7a  sign-off   5            +1.5    0      +4.0   0         0, 0 (+)   11,327 um2
 10   55e514e  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
 11   c9dbd02  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
+12   f8a442f  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -42,10 +43,13 @@ revisions failed sign-off on ``rtl`` alone, which the spare registers defeat
 (Run 10 record), so it is not a release. Run 11 is the same from c9dbd02,
 with the ECO stage keeping every clock wire; its base layout equals run 10's
 byte for byte, and both revisions stand open on ``rtl`` alone, a ``tool:``
-item, so it is not a release either (Run 11 record). ``signoff.csv`` holds
-run 11's figures of both revisions (``seg`` and ``seg_eco``), written by
-``signoff run --record``; run 09's, of release 1.0.1, are in the file at
-commit 8288abd.
+item, so it is not a release either (Run 11 record). Run 12 is the same from
+f8a442f, whose sign-off holds every scan master's SI at 0 in the ``rtl``
+check; its layouts equal run 11's byte for byte, both revisions signed off
+and passed the release bars, and it is release 1.1 (Run 12 record).
+``signoff.csv`` holds the figures of both revisions (``seg`` and
+``seg_eco``) written by ``signoff run --record``, which run 12 wrote unchanged
+from run 11; run 09's, of release 1.0.1, are in the file at commit 8288abd.
 
 Run 06's figures are the flow's own at global route, with the flow's extra
 30 ps of hold uncertainty at the SRAM clock pins, and its DRC count is the
@@ -63,11 +67,12 @@ run  commit   stage                        base        SS setup  FF hold    chan
 09   10aec7a  routed, signed off (run 09)  run 09      +137.2    +46.7      139
 10   55e514e  routed, sign-off failed      run 10      +117.7    +57.8      140
 11   c9dbd02  routed, sign-off open        run 11      +117.7    +57.8      140
+12   f8a442f  routed, signed off (run 12)  run 12      +117.7    +57.8      140
 ===  =======  ===========================  ==========  ========  =========  =======
 
 Event link slacks are the worst of its 260 paths, the ECO stage's own timing:
 global route for run 01, extracted wires after the incremental route for runs
-02, 08, 09, 10 and 11 (ECO run 01 and 02 records, Run 08, Run 09, Run 10 and
-Run 11 records).
+02, 08, 09, 10, 11 and 12 (ECO run 01 and 02 records, Run 08 to Run 12
+records).
 
-RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 11 use it.
+RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 12 use it.

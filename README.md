@@ -22,42 +22,34 @@ trees, macros and every other pin as they were.
 Base revision (left) and ECO revision (right) of run 11: signal wiring of the
 routed layouts; the ECO's event link pins stand at the top of the east edge.
 
-**Status: release 1.0.1 is the signed-off release; release 1.1 is not
-signed off.** Release 1.0.1 is the design of commit 10aec7a with run 09's
-records (tag `release-1.0.1`, landed at 8288abd): both revisions signed off,
-with every register clocked and timed in scan shift mode (Run 09 record). It
-still builds from that commit.
+**Status: release 1.1 is the signed-off release.** Release 1.1 is the design
+of commit f8a442f with run 12's records (tag `release-1.1`): one clean,
+unattended `make signoff RECORD=--record` of that commit from an empty build
+folder gave `SIGNOFF PASS seg` and `SIGNOFF PASS seg_eco`, every own check of
+both revisions passed, and `signoff run --release` passed on both (Run 12
+record). Its layouts are byte-identical to run 11's, which were built from
+commit c9dbd02; f8a442f adds only the sign-off settings, checks and tests
+named below. Release 1.0.1 (design of commit 10aec7a, tag `release-1.0.1`,
+run 09) was the signed-off release before it and still builds from that
+commit. Tags are local names for these commits; the commits are what the
+records cite. Commits after f8a442f add records, documents and the work on
+release 1.2 below; of what `make signoff` runs they change only the spare
+check, which now measures the distance over clusters with no cell in use (the
+same figures on both unused layouts) and gains `spares-used-test`.
 
-Release 1.1's design, spare cells in the base for metal-only fixes with the
-margins won back, is that of commit c9dbd02. Later commits add the fix stage
-(`make fix`), a stricter spare check and the records; of the stages that
-build the two revisions they change only the routed repair's loop, rewritten
-to give the same swaps on run 09's and run 10's routed databases. Run 11 was
-one clean, unattended
-`make signoff RECORD=--record` of commit c9dbd02 from an empty build folder,
-in 2 h 44 min with at most 29.0 GB in use, and `make` ended with status 0
-(Run 11 record). It did not sign off:
+**Release 1.2 is in progress and not signed off.** It adds a `STATUS`
+register at 0x06 (a sticky `BAD_ADDRESS` flag, write one to clear) and
+changes `ID` to 0x5E15, to be made in metal from the spare cells on both
+revisions (interface, Release 1.2: STATUS and ID). The function change is a
+patch in `eco/` that `make fix-source` applies to a copy of the frozen RTL,
+model and bench; its bench and model tests pass, and its new case fails on
+release 1.1's RTL as it must (`make fix-bench`, `make fix-case-frozen-rtl`).
+The fix plan (Release 1.2 metal fix plan) takes 17 spare gates and one spare
+flop from clusters `spare_c086` and `spare_c097`, and its design review
+(design review, Release 1.2 metal fix) left nine rows open. No fixed layout
+has been made yet.
 
-- `SIGNOFF OPEN seg` (28 passed) and `SIGNOFF OPEN seg_eco` (29 passed), each
-  open on `rtl` alone. With the 296 spare flops in the netlist, sign-off's
-  RTL-to-netlist check reads 705 of 16,150 registers' next states as
-  differing and leaves 401 registers without a partner, none of them a
-  spare; the same layout with the spare flops taken off the chains (or the
-  spare cells removed) passes it, and `equiv` (netlist against synthesis
-  netlist) passes on both revisions. The items are listed in
-  `signoff/pending` with reasons that start with `tool:`; tried again before
-  run 11 with the installed sign-off (1.6d, the version of run 10), they
-  failed alike. The project's spare check stands in: every spare input tied,
-  every spare gate output open, and (since commit 6004078, run by hand on run
-  11's layouts) no spare flop output on any pin but a scan input. Since only
-  `SIGNOFF PASS` is signed off, release 1.1 waits for the command to serve a
-  netlist with spare registers.
-- `signoff run --release` on both revisions of run 11: `SIGNOFF FAIL seg`
-  (29 passed) and `SIGNOFF FAIL seg_eco` (30 passed), each failing on `rtl`
-  alone, since the release bars take no pending item.
-- Every own check passed on both revisions, the spare check among them.
-
-What release 1.1 changes from 1.0.1, and why (Run 10 and Run 11 records):
+What release 1.1 changes from 1.0.1, and why (Run 10, 11 and 12 records):
 
 - Once the base layers are ordered, every fix is made in metal, and a base
   without spare cells can take none. 148 clusters of 18 LVT cells (two scan
@@ -67,40 +59,46 @@ What release 1.1 changes from 1.0.1, and why (Run 10 and Run 11 records):
   rewires only D and QN (Budgerigar-SEG specification, Spare cells;
   integration notes, Spare cells and metal-only fixes). `make spares` checks
   them on each final layout and `spares-stages` on every saved stage.
+- Sign-off's RTL-to-netlist check holds every scan master's SI at 0 with
+  `scan_en`. In functional mode no scan input reaches a register's next
+  state, so this changes no functional comparison, and it takes the spare
+  flops on the chains out of the functional registers' fan-in, which the
+  check could not partner before (705 of 16,150 registers read as differing
+  in runs 10 and 11). `make rtl-hold-test` shows the check still failing
+  with the holds in on a faulted copy: a functional register's scan enable
+  tied high, and a spare flop's QN on a functional register's D
+  (Budgerigar-SEG verification, RTL against the final netlist).
 - The margins were too thin for a metal fix. Setup at SS went from +1.5 to
   +22.7 ps on both revisions (aim +10 ps): the tree and global route stages
   repair setup with a 20 ps margin. `clk` insertion delay at SS went from
-  349.6 to 340.9 ps (base) and from 349.8 to 341.1 ps (ECO), against an aim of
-  340 ps and the limit of 350 ps: large taps are split and each spine span
-  feeds its taps through a span buffer. In run 11 both revisions read
-  340.9 ps: the aim is missed by 0.9 ps, and what limits it now is one
+  349.6 to 340.9 ps on both revisions, against an aim of 340 ps and the limit
+  of 350 ps: large taps are split and each spine span feeds its taps through
+  a span buffer. The aim is missed by 0.9 ps, and what limits it now is one
   clock-gate copy of 412 registers under three levels of buffers.
 - Hold at FF fell from +4.0 to +0.7 ps, on a scan hop between two spare flops.
   A metal-only fix of that path was rehearsed with the fix stage (below).
-- The ECO revision moved the clock's insertion by 0.2 ps with a frozen tree.
-  Its route wrote the clock nets' wires back without their non-default rule
-  (same shapes), and its rerouted event link nets couple to the north-east
-  spine. Since commit 1d30d76 the ECO stage puts the saved clock wires back and
-  stops if the router moved one. In run 11 every one of the 1,453 clock nets'
-  wiring equals the base's, and the ECO's insertion is the base's 340.9 ps at
-  SS; the coupling of the rerouted nets remains (+0.4 ps on the latest sink
-  at FF).
+- The ECO stage puts the saved clock wires back after its route and stops if
+  the router moved one, so every one of the 1,453 clock nets' wiring in the
+  ECO revision equals the base's, and the ECO's insertion is the base's
+  340.9 ps at SS; the coupling of the rerouted nets remains (+0.4 ps on the
+  latest sink at FF).
 
 **RTL freeze.** The RTL is frozen at commit 2435806: `rtl/` and `design.json`
-have not changed since, and runs 04 to 11 use it. From here on an RTL change
+have not changed since, and runs 04 to 12 use it. From here on an RTL change
 needs a reason from a report, a review or a failing test, written in its commit
 message, and CI runs coverage.
 
 ## Targets
 
-Figures of both revisions are run 11's (commit c9dbd02, not signed off:
-Status above; its base layout equals run 10's); run 09's, of the signed-off release 1.0.1, follow each in
-brackets where they differ. Sign-off's figures are at 5% OCV on extracted
+Figures of both revisions are run 12's, of the signed-off release 1.1
+(commit f8a442f; its layouts and sign-off figures equal run 11's and, on the
+base, run 10's); run 09's, of release 1.0.1, follow each in brackets where
+they differ. Sign-off's figures are at 5% OCV on extracted
 parasitics; insertion delays come from the project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | OPEN on `rtl` only, listed as `tool:` (1.0.1: PASS) | OPEN on `rtl` only, listed as `tool:` (1.0.1: PASS) |
+| sign-off | SIGNOFF PASS | PASS, release bars passed | PASS, release bars passed |
 | core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +22.7 ps (+1.5); TT +288.8, FF +427.7 | +22.7 ps (+1.5); TT +222.1, FF +280.6 |
 | hold at FF | >= 0 | +0.7 ps (+4.0); SS +18.5, TT +12.1 | +0.7 ps (+4.0); SS +18.5, TT +12.1 |
 | scan shift at 100 MHz | setup and hold >= 0, every register | 15,073 of 15,073 register clock pins timed; setup +487.7 / +628.2 / +706.9 ps, hold +18.5 / +12.1 / +1.0 ps at SS / TT / FF | 15,073 of 15,073 timed; setup +486.9 / +628.8 / +705.1 ps, hold +18.5 / +12.1 / +1.0 ps |
@@ -123,18 +121,35 @@ Each run's record in `runs/` names its commit.
 
 ## Known weaknesses
 
-- Sign-off's `rtl` check does not serve a netlist whose spare registers sit
-  on the scan chains; its items stand open as `tool:` rows in
-  `signoff/pending` (Status above), and release 1.1 is not signed off.
+- Spare clusters stand by a grid over every row point, not by the logic, so
+  the channels between the SRAM columns and the margins carry as many as the
+  middle band. At the specification's 30 um every cluster has logic in reach
+  (0 of 148 without a functional cell within 30 um in run 12), but 21 have
+  their nearest functional cell 10 to 30 um away, mostly along the east edge
+  and in the south and north margins. The next base should judge its
+  clusters from every functional cell (Budgerigar-SEG specification, Spare
+  cells).
+- 57 of the 148 clusters are each the only cluster within 30 um of some row
+  points, so a fix that uses any cell of one of them fails the spare check on
+  the distance, which counts only clusters with no cell in use; no rule yet
+  says what a fixed layout may do there (Budgerigar-SEG verification, Known
+  weaknesses).
+- Sign-off's `rtl` check holds every scan master's SI at 0, so a fault that
+  acts only through a scan input in functional mode is outside it; the scan
+  shift simulation covers the chains (Budgerigar-SEG verification, RTL against
+  the final netlist).
 - `clk` insertion delay at SS is 340.9 ps against the aim of 340 ps (limit
-  350 ps), set by one clock-gate copy of 412 registers (Run 11 record).
+  350 ps), set by one clock-gate copy of 412 registers (Run 11 and Run 12
+  records).
 - Hold at FF is +0.7 ps on both revisions, on a scan hop between two spare
   flops, which the routed repair leaves alone; the rehearsed fix widens it on
-  its own revision only (Run 11 record).
-- One metal-only fix has been rehearsed, a spare buffer on a scan path; no
-  functional fix with its RTL change, and neither of the specification's
-  recipes for a spare gate or an enabled register, has been made (Budgerigar-SEG
-  verification, Known weaknesses).
+  its own revision only (Run 11 and Run 12 records).
+- One metal-only fix has been rehearsed, a spare buffer on a scan path; the
+  functional fix of release 1.2 is planned and reviewed but not made, and
+  neither of the specification's recipes for a spare gate or an enabled
+  register has been built or simulated (Budgerigar-SEG verification, Known
+  weaknesses). `signoff/seg_fix.toml` now judges release 1.2's patched
+  function, so the rehearsed fix no longer matches it.
 - The Liberty views are given for an ideal transition at the input pins; flat
   timing with the parent's own driver is the reference where that matters
   (integration notes, Hand-off views).
@@ -148,7 +163,7 @@ Each run's record in `runs/` names its commit.
   saved clock wires are put back after it (ECO run 02 and Run 11 records).
 - The incremental route that `route_buffer` would use has run only in the
   ECO stage and the fix rehearsal; `route_buffer` itself found no miss in
-  runs 10 and 11.
+  runs 10 to 12.
 
 ## Layout of the repository
 
@@ -162,7 +177,7 @@ Each run's record in `runs/` names its commit.
 | `tb/` | testbench, four-state check, scan shift simulation, own model of `fakeregfile_64x64` |
 | `constraints/` | SDC for the `func` and `shift` modes, and the ECO's functional SDC |
 | `flow/` | ORFS synthesis settings, the project's Tcl stages and its own checks of the layout |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table, records and `signoff.csv` |
 | `views/` | committed LEF and Liberty views of each revision, written by `make views` |
 
@@ -216,7 +231,9 @@ distance, and `spares-stages` on every saved stage on the base), the floorplan
 and scan check against each revision's pin sides (with `floorplan-test`, in
 which the ECO layout fails against the base's), the scan
 enable's connections (with a test that breaks them, on the base) and the SLVT
-share; on the base also the four-state check. `RECORD=--record` writes each
+share; on the base also the four-state check and `rtl-hold-test`, in which
+sign-off's `rtl` check, with the scan inputs held, must fail on two faulted
+copies of the final layout. `RECORD=--record` writes each
 run's figures to `runs/signoff.csv`, and `RELEASE=--release` applies the
 release bars. The ECO branches' output goes to
 `build/seg/logs/signoff_eco_layout.log` and `signoff_eco_checks.log` and is
@@ -225,13 +242,15 @@ peak resident memory of its process tree to `build/seg/reports/memory.tsv`
 (`flow/peak_memory.py`, sampled once a second), and `make signoff` prints the
 table at the end.
 
-In run 11, from a clean checkout on this machine, the base took 85 minutes to
-its GDS (detailed route 65 minutes, 25.3 GB), and the three sign-off phases
-78 minutes: the ECO stage 35 minutes (28.0 GB) beside the base's views and own
-checks (22 minutes, 1.7 GB at most), the base's sign-off 27 minutes (23.7 GB)
-beside the ECO's views and own checks (20 minutes), and the ECO's sign-off 16
-minutes on fourteen cores (29.0 GB). The whole run took 2 h 44 min, and no
-step or phase held more than 29.0 GB (Run 11 record, which lists every step).
+In run 12, from a clean checkout on this machine with other work beside it,
+the base took 104 minutes to its GDS (detailed route 78 minutes, 25.2 GB),
+and the three sign-off phases 94 minutes: the ECO stage 39 minutes (28.1 GB)
+beside the base's views and own checks (30 minutes, 3.6 GB at most), the
+base's sign-off 33 minutes (22.1 GB) beside the ECO's views and own checks
+(26 minutes), and the ECO's sign-off 20 minutes on fourteen cores (28.3 GB).
+The whole run took 3 h 18 min, and the sign-off recipe's whole process tree
+held at most 31.1 GB (Run 12 record, which lists every step). Run 11 took
+2 h 44 min with less beside it.
 The memory figures are samples taken once a second of the resident sizes
 summed over a step's processes: a peak shorter than a second can be missed,
 and pages that processes share are counted once for each. Each stage runs in
