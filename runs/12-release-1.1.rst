@@ -132,9 +132,10 @@ that the run's reports stayed as they were:
       SIGNOFF PASS seg_eco: 31 passed; not applicable: antenna, levels, faults
 
 Every check passed the bars, ``rtl``, ``mutants``, ``coverage`` and
-``record`` among them (``record`` compared 16 figures on the base and 17 on the ECO revision with
-``runs/signoff.csv`` and found each within its band). A clone of a later
-commit ran the project's CI beside the bars (03:27 to 03:47).
+``record`` among them (``record`` compared 16 figures on the base and 17 on
+the ECO revision with ``runs/signoff.csv`` and found each within its band).
+A clone of a later commit ran the project's CI beside the bars (03:27 to
+03:47).
 
 Own checks
 ----------
