@@ -150,14 +150,13 @@ def main(folder, base, fix, liberty, layout=False, mapping=None):
 
 
 if __name__ == "__main__":
-    arguments = sys.argv[1:]
-    mapping = None
-    if "--map" in arguments:
-        position = arguments.index("--map")
-        mapping = arguments[position + 1]
-        del arguments[position:position + 2]
-    layout = "--layout" in arguments
-    arguments = [argument for argument in arguments if argument != "--layout"]
-    if len(arguments) < 4:
-        raise SystemExit(__doc__)
-    main(arguments[0], arguments[1], arguments[2], arguments[3:], layout=layout, mapping=mapping)
+    import argparse
+    parser = argparse.ArgumentParser(usage=__doc__.splitlines()[-1].removeprefix("usage: "))
+    parser.add_argument("--layout", action="store_true")
+    parser.add_argument("--map", dest="mapping")
+    parser.add_argument("folder")
+    parser.add_argument("base")
+    parser.add_argument("fix")
+    parser.add_argument("liberty", nargs="+")
+    options = parser.parse_args()
+    main(options.folder, options.base, options.fix, options.liberty, layout=options.layout, mapping=options.mapping)

@@ -170,14 +170,14 @@ def main(source, target, listing, pairs=None, functional=False, mapping=None):
 
 
 if __name__ == "__main__":
-    arguments = sys.argv[1:]
-    mapping = None
-    if "--map" in arguments:
-        position = arguments.index("--map")
-        mapping = arguments[position + 1]
-        del arguments[position:position + 2]
-    functional = "--functional" in arguments
-    arguments = [argument for argument in arguments if argument != "--functional"]
-    if len(arguments) not in (3, 4):
-        raise SystemExit(__doc__)
-    main(*arguments, functional=functional, mapping=mapping)
+    import argparse
+    parser = argparse.ArgumentParser(usage=__doc__.splitlines()[-1].removeprefix("usage: "))
+    parser.add_argument("--functional", action="store_true")
+    parser.add_argument("--map", dest="mapping")
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("listing")
+    parser.add_argument("pairs", nargs="?")
+    options = parser.parse_args()
+    main(options.source, options.target, options.listing, options.pairs, functional=options.functional,
+         mapping=options.mapping)
