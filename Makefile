@@ -344,6 +344,13 @@ fix-case-frozen-rtl: $(FIX_SOURCE)/design.json
 	@cat $(FIX_SOURCE)/frozen_rtl.log
 	$(PYTHON) flow/fix_source.py frozen-verdict $(FIX_SOURCE)/frozen_rtl $(FIX_CASE)
 
+# The patched copy synthesised with the base's settings, into $(FIX_SYNTH): the fixed revisions' synthesis netlist
+FIX_SYNTH := $(BUILD)/fix_synth
+.PHONY: fix-synth
+fix-synth: $(FIX_SOURCE)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(FIX_SYNTH) \
+	  RTL="$(FIX_SOURCE)/rtl/seg_pkg.sv $$(ls $(FIX_SOURCE)/rtl/*.sv | grep -v '/seg_pkg.sv$$' | sort | tr '\n' ' ')"
+
 # Release 1.2's metal fix plan (Release 1.2 metal fix plan), on a base layout and its synthesis netlist in
 # PLAN_LAYOUT, sign-off's parasitics of that layout in PLAN_PARASITICS and the patched copy's synthesis netlist in
 # PLAN_SYNTH. fix-plan-compare pairs the registers of the two synthesis netlists by function and proves every pair's
@@ -351,7 +358,7 @@ fix-case-frozen-rtl: $(FIX_SOURCE)/design.json
 PLAN_FOLDER ?= build/fixplan
 PLAN_LAYOUT ?= $(BUILD)
 PLAN_PARASITICS ?= build/signoff/seg/parasitics
-PLAN_SYNTH ?= build/fixsyn/synth.v
+PLAN_SYNTH ?= $(FIX_SYNTH)/synth.v
 PLAN_FIX ?= flow/fix_plan/status_register.tcl
 PLAN_DATABASE ?= $(PLAN_LAYOUT)/final.odb
 PLAN_MODES ?= func shift
