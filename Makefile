@@ -302,6 +302,9 @@ eco-checks: $(BUILD)/eco_final.gds
 signoff-eco: eco-checks
 	signoff run signoff/seg_eco.toml -j $(SIGNOFF_ALONE_CORES) $(RECORD) $(RELEASE)
 
+# The targets from here to the metal fix's sign-off were written for the layout of commit a3a1ef1 and are part of
+# neither make signoff nor make ci. They run at that commit.
+#
 # Release 1.2's function change (STATUS register, new ID) as a patch on a copy of the frozen RTL, model, bench and
 # cases in $(FIX_SOURCE). The copy's cases are generated again by its own model, and its design.json names its own
 # files, so that signoff/seg_fix.toml judges the patched function. The copy is made again when the patch or a
@@ -657,11 +660,10 @@ check-floorplan:
 FORCE:
 
 # Continuous integration, the README's test command: model, bench with coverage and mutants,
-# four-state check, release 1.2's patched model, bench and new case on the frozen RTL, the flow through
-# global placement and the early sign-off run
+# four-state check, the flow through global placement and the early sign-off run
 .PHONY: ci test-model bench xcheck early
-ci: test-model bench xcheck fix-test-model fix-bench fix-case-frozen-rtl ci-flow early
-	@echo "ci: 8 passed, 0 failed"
+ci: test-model bench xcheck ci-flow early
+	@echo "ci: 5 passed, 0 failed"
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -76,6 +76,9 @@ class Stimulus:
     def link_reset(self):
         self.lines.append(("L", RESET_CYCLES))
 
+    def streaming_link_reset(self):
+        self.lines.append(("F", RESET_CYCLES))
+
     def core_reset(self):
         self.lines.append(("C", RESET_CYCLES))
 
@@ -529,6 +532,13 @@ def reset_link():
         "sequence, so a partly written packet that reached the pipeline shows up in",
         "its records. Link resets also follow a configuration packet and fall",
         "inside an idle gap.",
+        "",
+        "Last, link resets fall while the sender keeps in_valid high, in each of",
+        "the four link cycles before the last beat of a configuration read and of",
+        "a data burst. The sender then sends again the packet in progress at the",
+        "fall and everything after it, so a packet whose last beat was taken after",
+        "the fall and still carried out shows up twice, and a packet that ended",
+        "before the fall and was dropped shows up not at all.",
     ])
     interrupted = 0x5A5
     others = [0x0F0, 0x0F1, 0x3C3]
@@ -557,6 +567,32 @@ def reset_link():
     stimulus.read(model.REG_PEAK_HEIGHT)
     stimulus.burst(interrupted, sources[interrupted].take())
     stimulus.read(model.REG_BURST_COUNT)
+
+    registers = [model.REG_ID, model.REG_SHORT_THRESH, model.REG_LONG_THRESH, model.REG_PEAK_HEIGHT,
+                 model.REG_SCALE_INIT, model.REG_BURST_COUNT]
+    for cycles_before in range(1, 5):
+        stimulus.comment(f"link reset while streaming, {cycles_before} link cycles before a read")
+        stimulus.wait()
+        reads = [registers[j % len(registers)] for j in range(cycles_before + 6)]
+        for address in reads[:3]:
+            stimulus.read(address)
+        stimulus.streaming_link_reset()
+        for address in reads[3:]:
+            stimulus.read(address)
+
+    for cycles_before in range(1, 5):
+        stimulus.comment(f"link reset while streaming, {cycles_before} link cycles before a burst's last beat")
+        stimulus.wait()
+        well = others[cycles_before % 3]
+        stimulus.burst(well, sources[well].take())
+        beats = burst_beats(interrupted, sources[interrupted].take())
+        stimulus.beats(beats[:len(beats) - cycles_before])
+        stimulus.streaming_link_reset()
+        stimulus.beats(beats[len(beats) - cycles_before:])
+        stimulus.read(model.REG_BURST_COUNT)
+        stimulus.read(model.REG_ID)
+        stimulus.read(model.REG_ID)
+        stimulus.burst(interrupted, sources[interrupted].take())
     return stimulus
 
 

@@ -528,6 +528,11 @@ class Segmenter:
         if kind == "L":
             self.parser = Parser()
             return []
+        # A link reset that falls while the sender streams loses every packet
+        # whose last beat comes after the fall, and the sender then sends those
+        # packets again, so the packets are carried out once and in order.
+        if kind == "F":
+            return []
         if kind in ("C", "A"):
             self.reset_core()
             return [("R",)]
@@ -553,7 +558,7 @@ def parse_stimulus(text):
             continue
         if words[0] == "B" and len(words) == 2 and len(words[1]) == 16:
             stimulus.append(("B", int(words[1], 16)))
-        elif words[0] in ("G", "L", "C", "A") and len(words) == 2:
+        elif words[0] in ("G", "L", "C", "A", "F") and len(words) == 2:
             stimulus.append((words[0], int(words[1])))
         elif words == ["W"]:
             stimulus.append(("W",))

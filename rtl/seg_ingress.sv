@@ -2,10 +2,9 @@
 //
 // Beats are registered at the port and parsed one cycle later. A header always
 // starts a new packet at the committed write pointer, which drops any
-// incomplete burst, and the packet is committed with its last beat. The count
-// of committed packets is published in Gray code a cycle after the beat has
-// been written, and the core returns its read pointer in Gray code, one step
-// per beat.
+// incomplete burst, and the packet is committed with its last beat. A commit is
+// published to the core in Gray code only after two more cycles without a parser
+// reset, and the core returns its read pointer in Gray code, one step per beat.
 module seg_ingress
   import seg_pkg::*;
 (
@@ -90,13 +89,19 @@ module seg_ingress
     end
   end
 
-  // A link reset alone moves the write pointer back to the committed one,
-  // which drops the packet in progress and keeps every committed packet.
+  // parser_rst rises at the third link edge after a reset pin falls, so the
+  // parser may still commit packets whose last beat came after the fall. A
+  // link reset alone therefore moves both pointers back to the commit pointer
+  // of two edges earlier. That drops the packet in progress and the packets
+  // committed since the fall, and keeps every packet that ended before it.
+  logic [7:0] commit_pointer_last;
+  logic [7:0] commit_pointer_kept;
+
   always_ff @(posedge link_clk) begin
     if (pointer_rst) begin
       write_pointer <= 8'd0;
     end else if (parser_rst) begin
-      write_pointer <= commit_pointer;
+      write_pointer <= commit_pointer_kept;
     end else if (write) begin
       write_pointer <= write_address + 8'd1;
     end
@@ -105,8 +110,22 @@ module seg_ingress
   always_ff @(posedge link_clk) begin
     if (pointer_rst) begin
       commit_pointer <= 8'd0;
+    end else if (parser_rst) begin
+      commit_pointer <= commit_pointer_kept;
     end else if (commit) begin
       commit_pointer <= write_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (pointer_rst) begin
+      commit_pointer_last <= 8'd0;
+      commit_pointer_kept <= 8'd0;
+    end else if (parser_rst) begin
+      commit_pointer_last <= commit_pointer_kept;
+    end else begin
+      commit_pointer_last <= commit_pointer;
+      commit_pointer_kept <= commit_pointer_last;
     end
   end
 
@@ -115,19 +134,29 @@ module seg_ingress
   assign buffer_address = write_address[5:0];
   assign buffer_data = beat;
 
-  // Committed packet count. The last beat is written into the macro at the
-  // end of the cycle after the commit, and the count follows a cycle later.
-  logic       commit_q;
+  // Published packet count. A commit waits two cycles, and a parser reset in
+  // either of them cancels it together with the pointers above. By the time
+  // the count moves, the last beat has been in the macro for a cycle.
+  logic [1:0] commit_waiting;
+  logic       commit_kept;
   logic [7:0] packet_count;
+
+  assign commit_kept = commit_waiting[1] & ~parser_rst;
+
+  always_ff @(posedge link_clk) begin
+    if (pointer_rst | parser_rst) begin
+      commit_waiting <= 2'b00;
+    end else begin
+      commit_waiting <= {commit_waiting[0], commit};
+    end
+  end
 
   always_ff @(posedge link_clk) begin
     if (pointer_rst) begin
-      commit_q <= 1'b0;
       packet_count <= 8'd0;
       commit_gray <= 8'd0;
     end else begin
-      commit_q <= commit;
-      packet_count <= packet_count + {7'd0, commit_q};
+      packet_count <= packet_count + {7'd0, commit_kept};
       commit_gray <= packet_count ^ (packet_count >> 1);
     end
   end

@@ -178,7 +178,7 @@ module seg_rescale #(
     .out({quotient_negative, quotient_mean, quotient_shift, quotient_scale})
   );
 
-  // Limits of s7.8: a quotient of 2**15 or more gives 32767, or -32768 below zero
+  // Limits of s8.8: a quotient of 2**15 or more gives 32767, or -32768 below zero
   logic signed [15:0] level;
   logic level_limit;
   logic signed [15:0] level_low;

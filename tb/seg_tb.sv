@@ -266,7 +266,8 @@ module seg_tb;
         stimulus_kind.push_back("W");
         stimulus_value.push_back('0);
         stimulus_waits++;
-      end else if ((tokens[0] == "G" || tokens[0] == "L" || tokens[0] == "C" || tokens[0] == "A") &&
+      end else if ((tokens[0] == "G" || tokens[0] == "L" || tokens[0] == "C" || tokens[0] == "A" ||
+                    tokens[0] == "F") &&
                    tokens.size() == 2 && parse_count(tokens[1], count)) begin
         stimulus_kind.push_back(tokens[0][0]);
         stimulus_value.push_back(64'(count));
@@ -473,6 +474,92 @@ module seg_tb;
     last_progress_ns = $realtime;
   endtask
 
+  // Link reset while the sender streams. The pin falls at a random phase of
+  // the link cycle that ends at the edge where the next beat can be taken, and
+  // in_valid stays high until the reset ends. Every beat taken from then on is
+  // taken after the fall, so its packet is lost. Like a host that follows the
+  // interface, the driver then sends the packet in progress at the fall again,
+  // and the beats after this item, so each packet must be carried out once.
+  task automatic stream_into_reset(input int item, input int cycles, output bit at_edge);
+    longint start;
+    int next;
+    int first;
+    int taken_after;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      start = last_link_edge_ps + 50 + draw(STREAM_RESET, 3900);
+      if (!near_edges(start) && !near_edges(start + LINK_PERIOD_PS * cycles))
+        break;
+    end
+    if (start <= now_ps())
+      fault("link reset while streaming planned in the past");
+    if (item == 0 || item + 1 >= stimulus_kind.size() || stimulus_kind[item - 1] != "B" ||
+        stimulus_kind[item + 1] != "B") begin
+      fault("link reset while streaming must stand between two beats");
+      finish_run();
+    end
+    first = item;
+    if (!stimulus_value[item + 1][63]) begin
+      first = item - 1;
+      while (first > 0 && stimulus_kind[first] == "B" && !stimulus_value[first][63])
+        first--;
+      if (stimulus_kind[first] != "B" || !stimulus_value[first][63]) begin
+        fault("link reset while streaming inside a packet with no header");
+        finish_run();
+      end
+    end
+
+    fork
+      begin
+        wait_until_ps(start);
+        $display("link reset of %0d link cycles while streaming at %0.3f ns, %0d ps after a link edge",
+                 cycles, $realtime, (start - link_phase_ps) % LINK_PERIOD_PS);
+        link_fall_ns = $realtime;
+        link_rst_n = 1'b0;
+        partial_beats = 0;
+        wait_until_ps(start + LINK_PERIOD_PS * cycles);
+        link_rst_n = 1'b1;
+      end
+    join_none
+
+    // Stream until in_ready falls after the fall
+    next = item + 1;
+    taken_after = 0;
+    in_valid = 1'b1;
+    forever begin
+      #(DRIVE_DELAY_PS / 1000.0);
+      in_data = stimulus_value[next];
+      @(posedge link_clk);
+      if (in_ready && link_rst_n) begin
+        fault("link reset while streaming did not fall before the next edge");
+        break;
+      end
+      if (!in_ready)
+        break;
+      taken_after++;
+      next++;
+      if (next >= stimulus_kind.size() || stimulus_kind[next] != "B") begin
+        fault("stream ran out of beats before in_ready fell");
+        break;
+      end
+    end
+    $display("%0d beats taken after the link reset fell", taken_after);
+    resets_applied++;
+    last_progress_ns = $realtime;
+    wait (link_rst_n);
+
+    // The packet in progress at the fall, sent again
+    at_edge = 1'b0;
+    in_valid = 1'b1;
+    in_data = stimulus_value[first == item ? item + 1 : first];
+    for (int again = first; again < item; again++) begin
+      if (at_edge)
+        #(DRIVE_DELAY_PS / 1000.0);
+      offer_beat(stimulus_value[again], 1'b0);
+      at_edge = 1'b1;
+    end
+    last_progress_ns = $realtime;
+  endtask
+
   // Packets by the framing rules. A reserved header is a one-beat packet
   // that the block drops without a response, so the expected records do not
   // mark it.
@@ -654,6 +741,9 @@ module seg_tb;
         driver_waiting = 1'b0;
         last_progress_ns = $realtime;
         at_edge = 1'b1;
+      end else if (stimulus_kind[item] == "F") begin
+        stream_into_reset(item, int'(stimulus_value[item]), at_edge);
+        first_access = 1'b1;
       end else begin
         apply_reset(stimulus_kind[item], int'(stimulus_value[item]), item + 1, at_edge);
         at_edge = 1'b0;
