@@ -70,9 +70,12 @@ Resets
 
 Both resets are active low and may be asserted at any time. Each must stay
 low for at least 32 ns. ``in_ready`` can stay high for up to 16 ns after a
-reset pin falls, and a beat taken in that time is dropped with the rest of
-its packet. After ``rst_n`` rises the block sweeps its context store for
-2,048 core cycles (2.3 us) before it starts the first burst, while the burst
+reset pin falls, and a packet whose last beat is taken in that time is
+dropped, so the sender must send it again after the reset. Drive
+``link_rst_n`` from a register on ``link_clk`` to keep its fall away from the
+clock edges, where the packet ending at that edge may go either way. After
+``rst_n`` rises the block sweeps its context store before it starts the
+first burst (Budgerigar-SEG interface, section Resets), while the burst
 buffer already takes up to 128 beats.
 
 Scan
@@ -170,8 +173,9 @@ Throughput
 
 One copy takes one 64-sample burst every 68 core cycles (847 Msample/s)
 against the sensor die's 819.2 Msample/s, measured on the RTL in the
-testbench's workload run. A configuration packet costs about 100 cycles,
-because it waits for the pipeline to drain. The event link can fall behind
+testbench's workload run. A configuration packet costs throughput, because
+it waits for the pipeline to drain (Budgerigar-SEG interface, section
+Configuration registers). The event link can fall behind
 for any time without loss, because the block stops taking bursts when its
 output FIFO has no room for another burst's records.
 

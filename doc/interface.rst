@@ -28,6 +28,8 @@ port               dir     width    clock       meaning
 ``scan_out``       out     8        both        scan chain outputs (0 until the chains are stitched)
 =================  ======  =======  ==========  ==============================================
 
+In functional mode both clocks run at their rated frequencies.
+
 Both streams use the usual valid/ready rule. A beat or record moves in every
 cycle in which valid and ready are both high. Once ``ev_valid`` is high, the
 block holds ``ev_data`` and ``ev_valid`` until the record is taken. The block
@@ -56,6 +58,8 @@ bits       field
 11:0       well number 0 to 4095 (data burst; overlaps the write data field)
 =========  =====================================================================
 
+Fields that a packet's type does not use are ignored.
+
 Sample beat:
 
 =========  ================================================
@@ -80,7 +84,8 @@ Framing rules:
 * A sample beat that arrives when a header is expected is dropped.
 * A reserved header is dropped, with no response.
 * A packet is committed in the link cycle in which its last beat is taken. Only
-  committed packets are processed, in the order of their headers.
+  committed packets are processed, in the order of their headers, except those
+  that a reset drops (section Resets).
 
 Event records
 -------------
@@ -99,7 +104,7 @@ bits       field     format      meaning
 112:103    length    unsigned    samples in the event, 1 to 1,023
 102:86     mean      s13.4       mean of the drift-corrected samples
 85:70      stdv      u12.4       standard deviation of the corrected samples
-69:54      level     s7.8        (mean - shift) / scale
+69:54      level     s8.8        (mean - shift) / scale
 53:42      shift     s12.0       well's shift before this event updated it
 41:31      scale     u9.2        well's scale before this event updated it
 30:16      0
@@ -128,21 +133,18 @@ Configuration registers
 -----------------------
 
 Registers are 16 bits wide on the bus. Bits above a register's width read as 0
-and are ignored on write. An address with no register (0x07 to 0xFF) reads as
-0, ignores writes, and is still answered. From release 1.2 such a packet also
-sets ``BAD_ADDRESS`` in ``STATUS``.
+and are ignored on write. An address with no register (0x06 to 0xFF) reads as
+0, ignores writes, and is still answered.
 
 =======  =================  =====  ======  ======  =============================================
 addr     name               width  reset   access  meaning
 =======  =================  =====  ======  ======  =============================================
-0x00     ``ID``             16     0x5E15  RO      0x5E00 plus 16 times the function revision
-                                                   plus ``LONG_WINDOW`` (release 1.1: 0x5E05)
+0x00     ``ID``             16     0x5E05  RO      0x5E00 plus ``LONG_WINDOW``
 0x01     ``SHORT_THRESH``   9      22      RW      short detector threshold, u5.4 (1.375)
 0x02     ``LONG_THRESH``    9      144     RW      long detector threshold, u5.4 (9.0)
 0x03     ``PEAK_HEIGHT``    9      3       RW      peak height for both detectors, u5.4 (0.1875)
 0x04     ``SCALE_INIT``     11     64      RW      scale given to a well with no history, u9.2 (16.0)
 0x05     ``BURST_COUNT``    16     0       RO      data bursts started since the core reset, wraps
-0x06     ``STATUS``         1      0       RW1C    bit 0 ``BAD_ADDRESS``, from release 1.2
 =======  =================  =====  ======  ======  =============================================
 
 A configuration packet waits until every burst ahead of it in the stream has
@@ -150,55 +152,8 @@ left the pipeline. It is then carried out, its response is queued for the
 event stream, and only then does the next packet start. A write therefore
 applies to every burst behind it and to none ahead of it, and its response
 comes after the last record of the bursts ahead of it and before the first
-record of the bursts behind it. Each configuration packet costs about 100 core
-cycles of throughput for that reason.
-
-Release 1.2: STATUS and ID
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 adds ``STATUS`` and changes ``ID``. Up to release 1.1 a packet to
-an address with no register answers exactly like a register that holds 0, so a
-host that configures the block in a batch of packets could not tell a mistyped
-address from a register at 0. With ``STATUS`` it reads one flag after the
-batch to learn whether any packet of it named an address that does not exist.
-
-=====  ===============  =============================================================
-bit    field            meaning
-=====  ===============  =============================================================
-0      ``BAD_ADDRESS``  a configuration read or write named an address from 0x07 to
-                        0xFF since the flag was last cleared
-15:1   0                read as 0, ignored on write
-=====  ===============  =============================================================
-
-``BAD_ADDRESS`` is set by a configuration read or write of any address from
-0x07 to 0xFF, whatever the write data. A write to ``STATUS`` with data bit 0 at
-1 clears it, and one with bit 0 at 0 leaves it as it was. A core reset clears
-it, and a link reset does not. Packets to 0x00 to 0x06 never set it, and
-reserved packets (types 3 to 7) are not configuration packets and leave it
-alone.
-
-Every packet is answered as before. The packet to an unused address reads 0
-and its write is ignored. A read of ``STATUS`` returns the flag, and a write to
-``STATUS`` returns the flag after the write, so a clearing write answers 0.
-Packets are carried out one at a time in stream order, so each response shows
-the flag as every packet ahead of it left it. For example, from a clear flag:
-
-===========================  =============  ==========
-packet                       response data  flag after
-===========================  =============  ==========
-read 0x06                    0x0000         0
-read 0x07                    0x0000         1
-write 0x06, data 0xFFFE      0x0001         1
-read 0x00                    0x5E15         1
-write 0x06, data 0x0001      0x0000         0
-write 0xFF, data 0x0001      0x0000         1
-===========================  =============  ==========
-
-``ID`` carries a function revision in bits 7:4, which count the releases that
-change what the ports show, not the layout revisions. It is 0 up to release
-1.1 and 1 from release 1.2, and ``LONG_WINDOW`` (5) uses bits 3:0 only. Blocks
-of release 1.1 therefore still read 0x5E05, and a host can tell whether
-``STATUS`` exists from ``ID[7:4]``.
+record of the bursts behind it. A configuration packet behind a burst costs at
+most 100 core cycles of throughput while the event link keeps up.
 
 Ordering and shared resources
 -----------------------------
@@ -218,10 +173,6 @@ a configuration packet between two bursts     both bursts give the records they 
                                               the response lies between their records
 a configuration write while bursts are in     the write waits for those bursts to finish, so they
 flight                                        use the old value
-a packet to an unused address, then a read    the read returns 1 (release 1.2), since packets
-of ``STATUS``                                 are carried out in stream order
-a packet to an unused address still in the    the packet is lost with the buffer, and ``STATUS``
-burst buffer at a core reset                  reads 0 after the reset
 the event FIFO full with ``ev_ready`` low     no burst starts until it has room for the records
                                               that the burst can give; no record is dropped or
                                               repeated, and ``in_ready`` falls once the burst
@@ -240,7 +191,9 @@ the first sample beat's in the core cycle in which the burst starts. The other
 15 sample beats follow at intervals of four core cycles, so the last place is
 given back 60 core cycles after the first. A configuration packet's place is
 given back once the packet has been carried out, and a reserved header's once
-the beats ahead of it have gone.
+the beats ahead of it have gone. A beat that the framing rules drop holds no
+place once it is dropped, so a burst cut by a header gives its places to that
+header.
 
 While the buffer is full, ``in_ready`` is high no later than after the sixth
 rising edge of ``link_clk`` that follows the end of the core cycle in which a
@@ -279,16 +232,26 @@ reset             effect
                   lost, the sequence number and ``BURST_COUNT`` restart at 0 and the
                   configuration registers take their reset values. Every well's context is
                   cleared by a sweep of 2,048 core cycles, during which no burst starts.
+                  The sweep does not hold configuration packets. The first burst can
+                  start no later than 2,100 core cycles after ``rst_n`` rises.
                   ``ev_valid`` is low while the core is in reset.
-``link_rst_n``    Resets the ingress parser only. A partly received packet is dropped.
-                  Committed packets stay in the buffer and are processed as usual.
+``link_rst_n``    Resets the ingress parser only. Packets whose last beat was taken
+                  before the pin fell stay in the buffer and are processed as usual.
+                  Every other packet is dropped.
 ================  ===========================================================================
 
 ``in_ready`` is low while either domain is in reset and until the burst
-buffer's pointers agree again after the reset. Because the reset pins are
-synchronised, ``in_ready`` falls up to 16 ns after either pin falls, and a
-beat taken in that time is dropped with the rest of its packet. ``ev_valid``
-falls up to 8 ns after ``rst_n`` falls. After either reset the parser
+buffer's pointers agree again after the reset. Where the buffer has room,
+``in_ready`` is high again no later than after the sixth rising edge of
+``link_clk`` that follows the rise of the later reset pin. Because the reset
+pins are synchronised, ``in_ready`` falls up to 16 ns after either pin falls,
+and a beat taken in that time is dropped with the rest of its packet, even
+when it completes the packet. A sender therefore sends again every packet
+whose last beat it handed over after the fall. A fall within the setup and
+hold window of a ``link_clk`` edge can count as before or after that edge,
+so the packet whose last beat is taken at that edge may be kept or dropped.
+A ``link_rst_n`` driven from a register on ``link_clk`` never falls in that
+window. ``ev_valid`` falls up to 8 ns after ``rst_n`` falls. After either reset the parser
 drops beats until the first header beat, because the sender may still be in
 the middle of a packet.
 

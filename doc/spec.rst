@@ -138,9 +138,10 @@ emits at most one boundary: when the short detector emits, it has also
 masked the long one for that point.
 
 Note that one detector emits at most once in three points (re-arming takes
-a point and emitting needs dist > 1), and the long detector cannot emit
-within six points of a short-detector emission, so a burst of 64 points gives
-at most 22 boundaries.
+a point and emitting needs dist > 1), and the long detector cannot emit in
+the four points after a short-detector emission, nor the short detector in
+the point after a long-detector emission, so a burst of 64 points gives at
+most 22 boundaries.
 
 Events
 ~~~~~~
@@ -174,7 +175,7 @@ exponents e1, e2 (0 to 3) and two last signs g1, g2 (1 for up). For each
 event record of the well, in order::
 
     d = mean - 16*shift                                (s18.0 in 1/16 codes)
-    level = sat(trunc(64*d / scale), -32768, 32767)    (s7.8)
+    level = sat(trunc(64*d / scale), -32768, 32767)    (s8.8)
 
 and the record carries the shift and scale used. Then, if d is not 0, with
 u = 1 when d > 0:
@@ -183,7 +184,7 @@ u = 1 when d > 0:
 * shift = sat(shift + 2^e1, -2048, 2047) if u, else sat(shift - 2^e1, ...)
 * g1 = u
 
-and, with ``a = |d|`` and ``ref = 4*scale``, if a is not ref, with u = 1 when a > ref:
+Whatever d, with ``a = |d|`` and ``ref = 4*scale``, if a is not ref, with u = 1 when a > ref:
 
 * e2 = min(e2 + 1, 3) if u = g2, else e2 = 0
 * scale = sat(scale + 2^e2, 1, 2047) if u, else sat(scale - 2^e2, 1, 2047)
@@ -194,7 +195,8 @@ the event means and scale tracks their median absolute deviation, in the
 usual sign-step manner, with steps that double while the sign holds.
 
 A well with no history starts with shift 0, scale ``SCALE_INIT``, e1 = e2 = 0
-and g1 = g2 = 0.
+and g1 = g2 = 0. A ``SCALE_INIT`` of 0 gives a scale of 0 until its first
+step, and the level then follows the dividers' zero rule.
 
 Wells with no history
 ~~~~~~~~~~~~~~~~~~~~~
@@ -344,33 +346,6 @@ is formed from the registers, so a write answers with the value after it. The
 scheduler hands over the next packet only once the response has gone to the
 egress.
 
-Release 1.2 adds ``STATUS`` at 0x06 and moves ``ID`` from 0x5E05 to 0x5E15
-(Budgerigar-SEG interface, section Release 1.2: STATUS and ID). A host that
-configures the block in a batch reads ``STATUS`` once afterwards to learn
-whether any packet named an address that has no register. The flag is one
-register, ``bad_address``, on ``clk`` rather than the gated register clock,
-with a synchronous reset and ``operation_valid`` as its enable. At that edge
-it is set when the packet's address is above 0x06, and cleared when the packet
-writes 0x06 with data bit 0 at 1. It therefore changes at the same edge as the
-other registers' writes, and the response of the packet that sets or clears it
-shows the new value one cycle later. ``ID`` gains the function revision (1) in
-bits 7:4, which ``LONG_WINDOW`` does not use.
-
-The change is to be made in metal once the base layers are ordered, so it stays
-within what the spare cells can build (section Spare cells). It adds one
-register on the ungated core clock and no port, crossing, clock gate or context
-bit. The register maps onto a spare register by that section's recipe for an
-enabled register with a synchronous reset, with ``operation_valid`` as
-``en``. The address compare, the clear term and bit 0 of the response need
-spare gates, and the new ``ID`` changes one constant bit of the response at
-address 0x00 (bit 4). In a synthesis of ``seg_config`` alone to generic gates
-(Yosys), the change adds one register and ten gates, 266 cells against 255.
-
-The RTL of release 1.1 stays frozen. Release 1.2's changes to the RTL, model,
-unit tests, case generator and testbench are kept as
-``eco/status_register.patch``, which ``make fix-source`` applies to a copy
-(Budgerigar-SEG verification, section Release 1.2's function change).
-
 Clocks, resets and modes
 ------------------------
 
@@ -393,6 +368,23 @@ reset. The core reset is distributed by a pipelined, replicated reset tree.
 It is also synchronised into the link domain, where it resets the burst
 buffer's write pointer and committed count with the read side. Every clock
 gate is forced open while its domain is in reset.
+
+A reset pin's fall reaches the ingress parser at the third link edge after it
+(two synchroniser stages and the reset leaf), so until then ``in_ready`` stays
+high and the parser can commit packets that ended after the fall. The write
+side therefore holds each commit for two link cycles before it counts it into
+the published Gray count, and keeps the commit pointer of two edges earlier.
+When the parser reset rises, both pointers go back to that pointer and the
+held commits are cancelled. That drops the packets whose last beat was taken
+at the first two edges after the fall, and the parser reset itself drops a
+beat taken at the third. Packets that ended before the fall are kept and
+counted. A first stage that resolves late means that the fall met the setup
+and hold window of the first edge, and the parser reset then rises one edge
+later. The same rule then drops the packets ending at the second to fourth
+edges and keeps the one ending at the first, which the interface allows for a
+fall within that window. A core reset raises the pointer reset together with
+the parser reset, and that empties the buffer, so nothing that ended after its
+fall is published either.
 
 The minimum reset length of 32 ns (8 link cycles) covers, for ``rst_n``: two
 core cycles of synchroniser, three of reset tree and one for the clock gates'

@@ -38,7 +38,8 @@ limits          7,862    462     670       flat and clipped wells, 1,023 splits 
                                            alternation (22 records a burst), ramps that
                                            reach the pending bound, slow steps at burst
                                            ends with baseline steps
-reset_link      955      40      476       a link reset in each of the 17 beats of a packet
+reset_link      1,205    52      675       a link reset in each of the 17 beats of a packet,
+                                           and link resets while the sender streams
 reset_core      911      52      599       core resets in mid-traffic and after a drain,
                                            both resets together
 backpressure    817      48      643       a dense stream for long ``ev_ready`` holds, a
@@ -73,6 +74,22 @@ The bench checks the prefix rule at each core reset, that ``ev_data`` and
 ``ev_valid`` hold while stalled, that ``in_ready`` and ``ev_valid`` fall within
 the interface's bounds in reset, and that no record arrives after the last
 expected one. The workload run gives 68 cycles a burst.
+
+The last eight link resets of ``reset_link`` fall while the sender keeps
+``in_valid`` high, at a random phase of the link cycle, in each of the four
+link cycles before the last beat of a configuration read and of a data burst
+(each burst is followed by a read of ``BURST_COUNT``). The bench acts as a
+host that follows the interface's Resets section. Every beat that it hands
+over after the fall counts as lost, and once the reset ends it sends the
+packet in progress at the fall again, then everything after it. The model
+takes such a reset as no event, so a packet that ended after the fall and was
+still carried out shows up twice in the records, and one that ended before
+the fall and was dropped shows up not at all. Both ``reset_link`` runs failed
+on the RTL of release 1.1, which carried out the packets ending at the first
+two link edges after the fall (a read answered twice from sequence number
+481), and on a copy of the present RTL that moves the pointers back one edge
+further, which loses the packet that ended in the link cycle before the fall.
+In every one of these resets three beats were taken after the fall.
 
 The runs with ``ready=hold`` also check the burst buffer whenever the input
 has stalled for 2,000 link cycles. By then the scheduler has carried out every
@@ -385,100 +402,6 @@ register; it names it first. With no fault (``RTL_FAULTS=none``) the check
 passes and the test fails, as it must. The test is one of the own checks of
 ``make signoff``, and in run 12 both copies of that run's base failed alike.
 
-Release 1.2's function change
------------------------------
-
-Release 1.2 adds ``STATUS`` and the new ``ID`` (Budgerigar-SEG interface,
-section Release 1.2: STATUS and ID). The frozen ``rtl/``, ``model/``, ``tb/``,
-``tests/cases/`` and ``design.json`` stay as release 1.1 left them, and the
-change is one patch, ``eco/status_register.patch``, against them.
-``make fix-source`` copies them into ``build/seg/fix_source``, applies the
-patch with no fuzz, generates the copy's cases again with its own generator and
-rewrites the copy's ``design.json`` to name the copy's files. It runs again
-when the content of the patch, of ``flow/fix_source.py`` or of a frozen input
-changes. Sign-off reads the paths of ``design.json`` from the project's root and
-runs every bench there, so the patch gives the bench a ``+cases`` option and
-each run of the copy names the copy's cases with it. ``signoff/seg_fix.toml``
-takes the copy's ``design.json`` as its design.
-
-Of the committed cases only ``hazards.exp`` changes, in its three responses of
-``ID``. Its read of 0x06 comes before its reads of unused addresses, and its
-write of 0xBEEF to 0x06 clears the flag again, so its ``STATUS`` responses stay
-0. The new case ``status`` covers the rest.
-
-==========  ======  ======  ========  ==============================================
-case        beats   bursts  records   what it exercises
-==========  ======  ======  ========  ==============================================
-status      819     45      569       reads and writes of 0x00 to 0x06 with the flag
-                                      clear, a read of 0x07 and a write of 0xFF between
-                                      bursts, a read or write of 0x08, 0x10, 0x20, 0x40
-                                      and 0x80 each from a clear flag, a write to
-                                      ``STATUS`` with bit 0 clear, clearing writes of
-                                      0x0001 and 0xFFFF, a write of 1 to 0x80, ``ID``
-                                      reads, and two core resets with the flag set, one
-                                      with the records of four bursts in flight and
-                                      one after a drain
-==========  ======  ======  ========  ==============================================
-
-The generator checks that the case's ``STATUS`` reads return both 0 and 1, that
-every ``ID`` read gives 0x5E15, and that the model holds the flag set at both
-core resets. The patched unit tests add seven hand-worked checks, and the
-existing check of register reads and writes now expects 0x5E15.
-
-* ``ID`` reads 0x5E15.
-* A read of 0x07 sets the flag, and so does a write of 1 to 0xFF.
-* Every address from 0x07 to 0xFF sets it, by a read and by a write, and no
-  address from 0x00 to 0x06 does.
-* A write to ``STATUS`` with bit 0 at 1 clears it and answers 0.
-* A write with bit 0 at 0 leaves it set and answers 1.
-* A core reset clears it, and a link reset does not.
-
-Sign-off takes twelve bench runs at most, and release 1.1 already has twelve.
-A run of the patched bench may therefore name a list of cases
-(``+case=reset_core,status``). The bench runs them in order, with a drain, a
-quiet gap of 1,000 link cycles and a core reset of the minimum length between
-them, so every record of the first case is checked as it was alone. The run
-``case=reset_core ready=drops seed=5`` of release 1.1 becomes
-``case=reset_core,status ready=drops seed=5``, and its ``reset_core`` part
-printed line for line what the frozen run printed, up to the added reset.
-
-=========================  ==========================================================
-target                     result
-=========================  ==========================================================
-``fix-test-model``         34 passed in 1.3 s
-``fix-bench``              design 14 of 14, bench 16 of 16, 12 of 12 runs passing,
-                           ``bench_burst_cycles`` 68, 0.9 to 1.4 s of simulation
-                           over all runs (no run above 0.27 s), about 21 s in all
-``fix-case-frozen-rtl``    the status case fails on release 1.1's RTL, as it must,
-                           with 16 records that differ, all responses at 0x00 and
-                           0x06; about 17 s
-=========================  ==========================================================
-
-``fix-case-frozen-rtl`` takes the runs of the copy that name the case, runs
-the case alone with the copy's bench and cases on the frozen ``rtl/``, and
-passes only if every such run fails and every error that it prints is a record
-that differs from the expected one. Each check was seen to fail on a bad
-input. ``fix-case-frozen-rtl`` failed with the case left out of the bench, with
-the case's files missing from the copy (the run failed on "cannot open", not
-on a record) and when judged on the patched RTL's report, where the case
-passes. ``fix-bench`` failed on a patch whose RTL clears the flag on data bit
-1, in the status part of its ``reset_core`` run, and on one whose model does,
-where ``fix-test-model`` also failed 2 of 34. A model that counts 0x06 as
-unused stopped ``fix-source`` itself, in the generator's check of the
-``STATUS`` reads. The burst rate check failed when given 67 as its bound.
-
-The status case alone also passed on the patched RTL with ``ready`` high,
-``ready=hold seed=3``, ``idle=20 seed=4`` and ``ready=drops seed=12
-idle=10``, run by hand. Sign-off's coverage and mutants ran once on the same
-patched copy, in a whole run of ``signoff/seg_fix.toml`` with no layout built,
-whose layout checks could not run. Lines were covered 882 of 882 and branches
-407 of 408 (the ``seg_activity`` arm that release 1.1 misses too). Mutants were
-caught 27 of 30 and 20 of 20, with release 1.1's three survivors, and none was
-drawn in the new flag's logic. Gate-level runs of release 1.2's RTL were not
-run. The whole patched copy was synthesised with the base's settings for the
-Release 1.2 metal fix plan, which compares that netlist with the base's
-register by register and proves the planned spare logic against it.
-
 Continuous integration
 ----------------------
 
@@ -527,9 +450,12 @@ Known weaknesses
   spare gate at 30 um and for an enabled register with reset are worked by
   hand, not made, timed on extracted wires or simulated, and no functional fix
   with its RTL change has been taken through sign-off.
-* Release 1.2's status case runs in one sign-off run only, after
-  ``reset_core`` with one-cycle drops of ``ev_ready``, because sign-off takes
-  twelve runs at most. Its other ready modes were run by hand.
+* The simulations have no metastability, so a first synchroniser stage that
+  resolves a reset's fall one link edge late is never simulated. The case was
+  worked through by hand (Budgerigar-SEG specification, Clocks, resets and
+  modes). In it the fall lies within the first stage's setup and hold window
+  of a link edge, and the beat taken at that edge counts as taken before the
+  fall.
 * 57 of the 148 clusters are each the only cluster within 30 um of some row
   points (Spare cells above), so a fix that uses any cell of one of them
   fails the spare check on the distance. No rule yet says what a fixed layout
