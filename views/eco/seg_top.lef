@@ -23,7 +23,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 457.632 241.488 457.656 ;
+        RECT  241.404 461.472 241.488 461.496 ;
     END
   END ev_data[0]
   PIN ev_data[100]
@@ -39,7 +39,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 468.768 241.488 468.792 ;
+        RECT  241.404 470.688 241.488 470.712 ;
     END
   END ev_data[101]
   PIN ev_data[102]
@@ -47,7 +47,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 461.088 241.488 461.112 ;
+        RECT  241.404 468.384 241.488 468.408 ;
     END
   END ev_data[102]
   PIN ev_data[103]
@@ -55,7 +55,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 467.808 241.488 467.832 ;
+        RECT  241.404 467.424 241.488 467.448 ;
     END
   END ev_data[103]
   PIN ev_data[104]
@@ -63,7 +63,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 466.656 241.488 466.68 ;
+        RECT  241.404 462.048 241.488 462.072 ;
     END
   END ev_data[104]
   PIN ev_data[105]
@@ -71,7 +71,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 468.192 241.488 468.216 ;
+        RECT  241.404 469.536 241.488 469.56 ;
     END
   END ev_data[105]
   PIN ev_data[106]
@@ -79,7 +79,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 462.048 241.488 462.072 ;
+        RECT  241.404 470.112 241.488 470.136 ;
     END
   END ev_data[106]
   PIN ev_data[107]
@@ -87,7 +87,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 465.312 241.488 465.336 ;
+        RECT  241.404 466.08 241.488 466.104 ;
     END
   END ev_data[107]
   PIN ev_data[108]
@@ -95,7 +95,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 459.936 241.488 459.96 ;
+        RECT  241.404 464.16 241.488 464.184 ;
     END
   END ev_data[108]
   PIN ev_data[109]
@@ -103,7 +103,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 466.272 241.488 466.296 ;
+        RECT  241.404 472.416 241.488 472.44 ;
     END
   END ev_data[109]
   PIN ev_data[10]
@@ -111,7 +111,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 472.8 241.488 472.824 ;
+        RECT  241.404 466.464 241.488 466.488 ;
     END
   END ev_data[10]
   PIN ev_data[110]
@@ -119,7 +119,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 464.928 241.488 464.952 ;
+        RECT  241.404 471.84 241.488 471.864 ;
     END
   END ev_data[110]
   PIN ev_data[111]
@@ -127,7 +127,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 467.616 241.488 467.64 ;
+        RECT  241.404 463.776 241.488 463.8 ;
     END
   END ev_data[111]
   PIN ev_data[112]
@@ -135,7 +135,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 463.008 241.488 463.032 ;
+        RECT  241.404 471.456 241.488 471.48 ;
     END
   END ev_data[112]
   PIN ev_data[113]
@@ -143,7 +143,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 462.624 241.488 462.648 ;
+        RECT  241.404 473.184 241.488 473.208 ;
     END
   END ev_data[113]
   PIN ev_data[114]
@@ -151,7 +151,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 464.352 241.488 464.376 ;
+        RECT  241.404 472.992 241.488 473.016 ;
     END
   END ev_data[114]
   PIN ev_data[115]
@@ -159,7 +159,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 459.744 241.488 459.768 ;
+        RECT  241.404 468.96 241.488 468.984 ;
     END
   END ev_data[115]
   PIN ev_data[116]
@@ -167,7 +167,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 459.552 241.488 459.576 ;
+        RECT  241.404 472.224 241.488 472.248 ;
     END
   END ev_data[116]
   PIN ev_data[117]
@@ -175,7 +175,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 472.608 241.488 472.632 ;
+        RECT  241.404 468.768 241.488 468.792 ;
     END
   END ev_data[117]
   PIN ev_data[118]
@@ -191,7 +191,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 465.12 241.488 465.144 ;
+        RECT  241.404 460.896 241.488 460.92 ;
     END
   END ev_data[119]
   PIN ev_data[11]
@@ -199,7 +199,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 472.032 241.488 472.056 ;
+        RECT  241.404 469.152 241.488 469.176 ;
     END
   END ev_data[11]
   PIN ev_data[120]
@@ -207,7 +207,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 467.424 241.488 467.448 ;
+        RECT  241.404 470.496 241.488 470.52 ;
     END
   END ev_data[120]
   PIN ev_data[121]
@@ -215,7 +215,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 466.464 241.488 466.488 ;
+        RECT  241.404 469.92 241.488 469.944 ;
     END
   END ev_data[121]
   PIN ev_data[122]
@@ -223,7 +223,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 464.544 241.488 464.568 ;
+        RECT  241.404 471.264 241.488 471.288 ;
     END
   END ev_data[122]
   PIN ev_data[123]
@@ -231,7 +231,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 463.2 241.488 463.224 ;
+        RECT  241.404 470.88 241.488 470.904 ;
     END
   END ev_data[123]
   PIN ev_data[124]
@@ -239,7 +239,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 463.584 241.488 463.608 ;
+        RECT  241.404 467.232 241.488 467.256 ;
     END
   END ev_data[124]
   PIN ev_data[125]
@@ -247,7 +247,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 465.888 241.488 465.912 ;
+        RECT  241.404 468.576 241.488 468.6 ;
     END
   END ev_data[125]
   PIN ev_data[126]
@@ -255,7 +255,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 470.496 241.488 470.52 ;
+        RECT  241.404 465.888 241.488 465.912 ;
     END
   END ev_data[126]
   PIN ev_data[127]
@@ -263,7 +263,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 464.16 241.488 464.184 ;
+        RECT  241.404 464.352 241.488 464.376 ;
     END
   END ev_data[127]
   PIN ev_data[12]
@@ -271,7 +271,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 470.304 241.488 470.328 ;
+        RECT  241.404 466.656 241.488 466.68 ;
     END
   END ev_data[12]
   PIN ev_data[13]
@@ -279,7 +279,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 473.376 241.488 473.4 ;
+        RECT  241.404 463.2 241.488 463.224 ;
     END
   END ev_data[13]
   PIN ev_data[14]
@@ -287,7 +287,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 471.264 241.488 471.288 ;
+        RECT  241.404 461.856 241.488 461.88 ;
     END
   END ev_data[14]
   PIN ev_data[15]
@@ -295,7 +295,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 462.24 241.488 462.264 ;
+        RECT  241.404 465.12 241.488 465.144 ;
     END
   END ev_data[15]
   PIN ev_data[16]
@@ -303,7 +303,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 472.992 241.488 473.016 ;
+        RECT  241.404 467.04 241.488 467.064 ;
     END
   END ev_data[16]
   PIN ev_data[17]
@@ -311,7 +311,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 470.112 241.488 470.136 ;
+        RECT  241.404 468.192 241.488 468.216 ;
     END
   END ev_data[17]
   PIN ev_data[18]
@@ -319,7 +319,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 463.392 241.488 463.416 ;
+        RECT  241.404 466.272 241.488 466.296 ;
     END
   END ev_data[18]
   PIN ev_data[19]
@@ -327,7 +327,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 458.976 241.488 459 ;
+        RECT  241.404 464.544 241.488 464.568 ;
     END
   END ev_data[19]
   PIN ev_data[1]
@@ -335,7 +335,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 471.072 241.488 471.096 ;
+        RECT  241.404 472.8 241.488 472.824 ;
     END
   END ev_data[1]
   PIN ev_data[20]
@@ -343,7 +343,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 463.968 241.488 463.992 ;
+        RECT  241.404 466.848 241.488 466.872 ;
     END
   END ev_data[20]
   PIN ev_data[21]
@@ -351,7 +351,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 466.848 241.488 466.872 ;
+        RECT  241.404 463.008 241.488 463.032 ;
     END
   END ev_data[21]
   PIN ev_data[22]
@@ -359,7 +359,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 469.728 241.488 469.752 ;
+        RECT  241.404 471.072 241.488 471.096 ;
     END
   END ev_data[22]
   PIN ev_data[23]
@@ -367,7 +367,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 469.536 241.488 469.56 ;
+        RECT  241.404 469.344 241.488 469.368 ;
     END
   END ev_data[23]
   PIN ev_data[24]
@@ -375,7 +375,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 465.696 241.488 465.72 ;
+        RECT  241.404 470.304 241.488 470.328 ;
     END
   END ev_data[24]
   PIN ev_data[25]
@@ -383,7 +383,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 472.416 241.488 472.44 ;
+        RECT  241.404 465.696 241.488 465.72 ;
     END
   END ev_data[25]
   PIN ev_data[26]
@@ -391,7 +391,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 471.84 241.488 471.864 ;
+        RECT  241.404 462.816 241.488 462.84 ;
     END
   END ev_data[26]
   PIN ev_data[27]
@@ -399,7 +399,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 472.224 241.488 472.248 ;
+        RECT  241.404 472.608 241.488 472.632 ;
     END
   END ev_data[27]
   PIN ev_data[28]
@@ -407,7 +407,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 470.88 241.488 470.904 ;
+        RECT  241.404 467.616 241.488 467.64 ;
     END
   END ev_data[28]
   PIN ev_data[29]
@@ -415,7 +415,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 469.344 241.488 469.368 ;
+        RECT  241.404 473.376 241.488 473.4 ;
     END
   END ev_data[29]
   PIN ev_data[2]
@@ -423,7 +423,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 461.856 241.488 461.88 ;
+        RECT  241.404 468 241.488 468.024 ;
     END
   END ev_data[2]
   PIN ev_data[30]
@@ -431,7 +431,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 468.576 241.488 468.6 ;
+        RECT  241.404 467.808 241.488 467.832 ;
     END
   END ev_data[30]
   PIN ev_data[31]
@@ -439,7 +439,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 471.648 241.488 471.672 ;
+        RECT  241.404 465.312 241.488 465.336 ;
     END
   END ev_data[31]
   PIN ev_data[32]
@@ -447,7 +447,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 468 241.488 468.024 ;
+        RECT  241.404 469.728 241.488 469.752 ;
     END
   END ev_data[32]
   PIN ev_data[33]
@@ -455,7 +455,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 469.152 241.488 469.176 ;
+        RECT  241.404 462.24 241.488 462.264 ;
     END
   END ev_data[33]
   PIN ev_data[34]
@@ -463,7 +463,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 473.184 241.488 473.208 ;
+        RECT  241.404 459.36 241.488 459.384 ;
     END
   END ev_data[34]
   PIN ev_data[35]
@@ -471,7 +471,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 470.688 241.488 470.712 ;
+        RECT  241.404 458.208 241.488 458.232 ;
     END
   END ev_data[35]
   PIN ev_data[36]
@@ -479,7 +479,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 471.456 241.488 471.48 ;
+        RECT  241.404 464.928 241.488 464.952 ;
     END
   END ev_data[36]
   PIN ev_data[37]
@@ -487,7 +487,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 468.384 241.488 468.408 ;
+        RECT  241.404 451.68 241.488 451.704 ;
     END
   END ev_data[37]
   PIN ev_data[38]
@@ -495,7 +495,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 449.952 241.488 449.976 ;
+        RECT  241.404 458.016 241.488 458.04 ;
     END
   END ev_data[38]
   PIN ev_data[39]
@@ -503,7 +503,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 448.992 241.488 449.016 ;
+        RECT  241.404 453.216 241.488 453.24 ;
     END
   END ev_data[39]
   PIN ev_data[3]
@@ -511,7 +511,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 462.432 241.488 462.456 ;
+        RECT  241.404 472.032 241.488 472.056 ;
     END
   END ev_data[3]
   PIN ev_data[40]
@@ -519,7 +519,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 456.48 241.488 456.504 ;
+        RECT  241.404 452.256 241.488 452.28 ;
     END
   END ev_data[40]
   PIN ev_data[41]
@@ -527,7 +527,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 455.904 241.488 455.928 ;
+        RECT  241.404 449.952 241.488 449.976 ;
     END
   END ev_data[41]
   PIN ev_data[42]
@@ -535,7 +535,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 453.6 241.488 453.624 ;
+        RECT  241.404 448.992 241.488 449.016 ;
     END
   END ev_data[42]
   PIN ev_data[43]
@@ -543,7 +543,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 450.912 241.488 450.936 ;
+        RECT  241.404 449.76 241.488 449.784 ;
     END
   END ev_data[43]
   PIN ev_data[44]
@@ -551,7 +551,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 449.76 241.488 449.784 ;
+        RECT  241.404 451.104 241.488 451.128 ;
     END
   END ev_data[44]
   PIN ev_data[45]
@@ -559,7 +559,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 448.8 241.488 448.824 ;
+        RECT  241.404 452.448 241.488 452.472 ;
     END
   END ev_data[45]
   PIN ev_data[46]
@@ -567,7 +567,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 449.568 241.488 449.592 ;
+        RECT  241.404 450.336 241.488 450.36 ;
     END
   END ev_data[46]
   PIN ev_data[47]
@@ -575,7 +575,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 451.104 241.488 451.128 ;
+        RECT  241.404 452.832 241.488 452.856 ;
     END
   END ev_data[47]
   PIN ev_data[48]
@@ -583,7 +583,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 451.488 241.488 451.512 ;
+        RECT  241.404 450.144 241.488 450.168 ;
     END
   END ev_data[48]
   PIN ev_data[49]
@@ -591,7 +591,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 450.528 241.488 450.552 ;
+        RECT  241.404 448.8 241.488 448.824 ;
     END
   END ev_data[49]
   PIN ev_data[4]
@@ -599,7 +599,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 467.232 241.488 467.256 ;
+        RECT  241.404 471.648 241.488 471.672 ;
     END
   END ev_data[4]
   PIN ev_data[50]
@@ -607,7 +607,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 450.336 241.488 450.36 ;
+        RECT  241.404 449.568 241.488 449.592 ;
     END
   END ev_data[50]
   PIN ev_data[51]
@@ -615,7 +615,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 452.064 241.488 452.088 ;
+        RECT  241.404 449.376 241.488 449.4 ;
     END
   END ev_data[51]
   PIN ev_data[52]
@@ -623,7 +623,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 449.376 241.488 449.4 ;
+        RECT  241.404 453.024 241.488 453.048 ;
     END
   END ev_data[52]
   PIN ev_data[53]
@@ -631,7 +631,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 451.296 241.488 451.32 ;
+        RECT  241.404 449.184 241.488 449.208 ;
     END
   END ev_data[53]
   PIN ev_data[54]
@@ -639,7 +639,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 453.024 241.488 453.048 ;
+        RECT  241.404 452.064 241.488 452.088 ;
     END
   END ev_data[54]
   PIN ev_data[55]
@@ -647,7 +647,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 450.72 241.488 450.744 ;
+        RECT  241.404 450.912 241.488 450.936 ;
     END
   END ev_data[55]
   PIN ev_data[56]
@@ -655,7 +655,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 451.872 241.488 451.896 ;
+        RECT  241.404 451.296 241.488 451.32 ;
     END
   END ev_data[56]
   PIN ev_data[57]
@@ -663,7 +663,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 454.56 241.488 454.584 ;
+        RECT  241.404 456.288 241.488 456.312 ;
     END
   END ev_data[57]
   PIN ev_data[58]
@@ -671,7 +671,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 451.68 241.488 451.704 ;
+        RECT  241.404 450.528 241.488 450.552 ;
     END
   END ev_data[58]
   PIN ev_data[59]
@@ -679,7 +679,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 450.144 241.488 450.168 ;
+        RECT  241.404 452.64 241.488 452.664 ;
     END
   END ev_data[59]
   PIN ev_data[5]
@@ -687,7 +687,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 466.08 241.488 466.104 ;
+        RECT  241.404 461.088 241.488 461.112 ;
     END
   END ev_data[5]
   PIN ev_data[60]
@@ -695,7 +695,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 452.832 241.488 452.856 ;
+        RECT  241.404 453.984 241.488 454.008 ;
     END
   END ev_data[60]
   PIN ev_data[61]
@@ -703,7 +703,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 452.256 241.488 452.28 ;
+        RECT  241.404 450.72 241.488 450.744 ;
     END
   END ev_data[61]
   PIN ev_data[62]
@@ -711,7 +711,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 455.328 241.488 455.352 ;
+        RECT  241.404 453.792 241.488 453.816 ;
     END
   END ev_data[62]
   PIN ev_data[63]
@@ -719,7 +719,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 454.176 241.488 454.2 ;
+        RECT  241.404 454.944 241.488 454.968 ;
     END
   END ev_data[63]
   PIN ev_data[64]
@@ -727,7 +727,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 453.984 241.488 454.008 ;
+        RECT  241.404 455.328 241.488 455.352 ;
     END
   END ev_data[64]
   PIN ev_data[65]
@@ -735,7 +735,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 453.792 241.488 453.816 ;
+        RECT  241.404 457.248 241.488 457.272 ;
     END
   END ev_data[65]
   PIN ev_data[66]
@@ -743,7 +743,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 452.64 241.488 452.664 ;
+        RECT  241.404 455.904 241.488 455.928 ;
     END
   END ev_data[66]
   PIN ev_data[67]
@@ -751,7 +751,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 453.408 241.488 453.432 ;
+        RECT  241.404 454.752 241.488 454.776 ;
     END
   END ev_data[67]
   PIN ev_data[68]
@@ -759,7 +759,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 457.248 241.488 457.272 ;
+        RECT  241.404 456.864 241.488 456.888 ;
     END
   END ev_data[68]
   PIN ev_data[69]
@@ -767,7 +767,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 463.776 241.488 463.8 ;
+        RECT  241.404 454.368 241.488 454.392 ;
     END
   END ev_data[69]
   PIN ev_data[6]
@@ -775,7 +775,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 462.816 241.488 462.84 ;
+        RECT  241.404 463.584 241.488 463.608 ;
     END
   END ev_data[6]
   PIN ev_data[70]
@@ -783,7 +783,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 449.184 241.488 449.208 ;
+        RECT  241.404 456.096 241.488 456.12 ;
     END
   END ev_data[70]
   PIN ev_data[71]
@@ -791,7 +791,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 453.216 241.488 453.24 ;
+        RECT  241.404 459.552 241.488 459.576 ;
     END
   END ev_data[71]
   PIN ev_data[72]
@@ -807,7 +807,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 456.288 241.488 456.312 ;
+        RECT  241.404 451.872 241.488 451.896 ;
     END
   END ev_data[73]
   PIN ev_data[74]
@@ -815,7 +815,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 454.368 241.488 454.392 ;
+        RECT  241.404 456.672 241.488 456.696 ;
     END
   END ev_data[74]
   PIN ev_data[75]
@@ -823,7 +823,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 454.944 241.488 454.968 ;
+        RECT  241.404 458.784 241.488 458.808 ;
     END
   END ev_data[75]
   PIN ev_data[76]
@@ -831,7 +831,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 460.896 241.488 460.92 ;
+        RECT  241.404 454.56 241.488 454.584 ;
     END
   END ev_data[76]
   PIN ev_data[77]
@@ -839,7 +839,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 455.52 241.488 455.544 ;
+        RECT  241.404 457.056 241.488 457.08 ;
     END
   END ev_data[77]
   PIN ev_data[78]
@@ -847,7 +847,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 459.36 241.488 459.384 ;
+        RECT  241.404 453.6 241.488 453.624 ;
     END
   END ev_data[78]
   PIN ev_data[79]
@@ -855,7 +855,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 457.44 241.488 457.464 ;
+        RECT  241.404 459.744 241.488 459.768 ;
     END
   END ev_data[79]
   PIN ev_data[7]
@@ -863,7 +863,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 467.04 241.488 467.064 ;
+        RECT  241.404 463.968 241.488 463.992 ;
     END
   END ev_data[7]
   PIN ev_data[80]
@@ -871,7 +871,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 457.824 241.488 457.848 ;
+        RECT  241.404 459.168 241.488 459.192 ;
     END
   END ev_data[80]
   PIN ev_data[81]
@@ -879,7 +879,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 460.704 241.488 460.728 ;
+        RECT  241.404 451.488 241.488 451.512 ;
     END
   END ev_data[81]
   PIN ev_data[82]
@@ -887,7 +887,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 458.592 241.488 458.616 ;
+        RECT  241.404 459.936 241.488 459.96 ;
     END
   END ev_data[82]
   PIN ev_data[83]
@@ -895,7 +895,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 458.784 241.488 458.808 ;
+        RECT  241.404 457.44 241.488 457.464 ;
     END
   END ev_data[83]
   PIN ev_data[84]
@@ -903,7 +903,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 461.664 241.488 461.688 ;
+        RECT  241.404 453.408 241.488 453.432 ;
     END
   END ev_data[84]
   PIN ev_data[85]
@@ -911,7 +911,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 461.472 241.488 461.496 ;
+        RECT  241.404 454.176 241.488 454.2 ;
     END
   END ev_data[85]
   PIN ev_data[86]
@@ -919,7 +919,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 459.168 241.488 459.192 ;
+        RECT  241.404 455.52 241.488 455.544 ;
     END
   END ev_data[86]
   PIN ev_data[87]
@@ -927,7 +927,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 458.4 241.488 458.424 ;
+        RECT  241.404 457.824 241.488 457.848 ;
     END
   END ev_data[87]
   PIN ev_data[88]
@@ -935,7 +935,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 455.712 241.488 455.736 ;
+        RECT  241.404 458.592 241.488 458.616 ;
     END
   END ev_data[88]
   PIN ev_data[89]
@@ -943,7 +943,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 457.056 241.488 457.08 ;
+        RECT  241.404 460.128 241.488 460.152 ;
     END
   END ev_data[89]
   PIN ev_data[8]
@@ -951,7 +951,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 469.92 241.488 469.944 ;
+        RECT  241.404 463.392 241.488 463.416 ;
     END
   END ev_data[8]
   PIN ev_data[90]
@@ -959,7 +959,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 458.016 241.488 458.04 ;
+        RECT  241.404 458.4 241.488 458.424 ;
     END
   END ev_data[90]
   PIN ev_data[91]
@@ -967,7 +967,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 460.512 241.488 460.536 ;
+        RECT  241.404 455.712 241.488 455.736 ;
     END
   END ev_data[91]
   PIN ev_data[92]
@@ -975,7 +975,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 456.864 241.488 456.888 ;
+        RECT  241.404 465.504 241.488 465.528 ;
     END
   END ev_data[92]
   PIN ev_data[93]
@@ -983,7 +983,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 456.096 241.488 456.12 ;
+        RECT  241.404 462.624 241.488 462.648 ;
     END
   END ev_data[93]
   PIN ev_data[94]
@@ -991,7 +991,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 456.672 241.488 456.696 ;
+        RECT  241.404 458.976 241.488 459 ;
     END
   END ev_data[94]
   PIN ev_data[95]
@@ -999,7 +999,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 452.448 241.488 452.472 ;
+        RECT  241.404 461.28 241.488 461.304 ;
     END
   END ev_data[95]
   PIN ev_data[96]
@@ -1007,7 +1007,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 460.32 241.488 460.344 ;
+        RECT  241.404 457.632 241.488 457.656 ;
     END
   END ev_data[96]
   PIN ev_data[97]
@@ -1015,7 +1015,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 458.208 241.488 458.232 ;
+        RECT  241.404 461.664 241.488 461.688 ;
     END
   END ev_data[97]
   PIN ev_data[98]
@@ -1023,7 +1023,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 465.504 241.488 465.528 ;
+        RECT  241.404 460.704 241.488 460.728 ;
     END
   END ev_data[98]
   PIN ev_data[99]
@@ -1031,7 +1031,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 461.28 241.488 461.304 ;
+        RECT  241.404 460.512 241.488 460.536 ;
     END
   END ev_data[99]
   PIN ev_data[9]
@@ -1039,7 +1039,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 468.96 241.488 468.984 ;
+        RECT  241.404 462.432 241.488 462.456 ;
     END
   END ev_data[9]
   PIN ev_ready
@@ -1047,7 +1047,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 460.128 241.488 460.152 ;
+        RECT  241.404 460.32 241.488 460.344 ;
     END
   END ev_ready
   PIN ev_valid
@@ -1055,7 +1055,7 @@ MACRO seg_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  241.404 454.752 241.488 454.776 ;
+        RECT  241.404 456.48 241.488 456.504 ;
     END
   END ev_valid
   PIN in_data[0]
