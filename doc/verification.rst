@@ -402,6 +402,19 @@ register; it names it first. With no fault (``RTL_FAULTS=none``) the check
 passes and the test fails, as it must. The test is one of the own checks of
 ``make signoff``, and in run 12 both copies of that run's base failed alike.
 
+On run 13's layouts, synthesised from the RTL of commit 24edcf5, the check
+fails again on both revisions: 667 of 16,075 registers and 48 of 1,169 SRAM
+inputs read as differing, behind 107 registers of the RTL and 408 of the
+netlist left without a partner. These are delay-line registers of the event
+builder that synthesis merged as equal, keeping other names than the check
+keeps in its own reading of the RTL (``u_root_fields.line[0]`` against
+``u_deviation_fields.line[9]``). ``equiv`` proves the final netlist equal to
+the synthesis netlist and ``gatesim`` passes the bench on both, but no check
+compares the synthesis netlist with the RTL, so the items stand as ``tool:``
+rows in ``signoff/pending``. ``rtl-hold-test`` still passed in that run, with
+each faulted copy failing on 668 registers, the faulted one first, against
+the 667 of the unfaulted layout, so it shows less there than in run 12.
+
 Continuous integration
 ----------------------
 

@@ -21,6 +21,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 10   55e514e  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
 11   c9dbd02  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
 12   f8a442f  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
+13   24edcf5  sign-off   5            +50.6   0      +2.5   0         0, 0 (+)   11,705 um2
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -46,10 +47,15 @@ byte for byte, and both revisions stand open on ``rtl`` alone, a ``tool:``
 item, so it is not a release either (Run 11 record). Run 12 is the same from
 f8a442f, whose sign-off holds every scan master's SI at 0 in the ``rtl``
 check; its layouts equal run 11's byte for byte, both revisions signed off
-and passed the release bars, and it is release 1.1 (Run 12 record).
+and passed the release bars, and it is release 1.1 (Run 12 record). Run 13
+is the same from 24edcf5, whose ingress drops packets that end after a reset
+pin falls; both revisions failed sign-off on ``rtl`` alone, a ``tool:`` item,
+and the clock report on ``clk`` insertion (350.6 and 351.3 ps), so it is not
+a release (Run 13 record).
 ``signoff.csv`` holds the figures of both revisions (``seg`` and
-``seg_eco``) written by ``signoff run --record``, which run 12 wrote unchanged
-from run 11; run 09's, of release 1.0.1, are in the file at commit 8288abd.
+``seg_eco``) that run 13 wrote with ``signoff run --record``. Those of
+release 1.1 (runs 11 and 12) are in the file at commit a3a1ef1, and run 09's,
+of release 1.0.1, at commit 8288abd.
 
 Run 06's figures are the flow's own at global route, with the flow's extra
 30 ps of hold uncertainty at the SRAM clock pins, and its DRC count is the
@@ -68,11 +74,12 @@ run  commit   stage                        base        SS setup  FF hold    chan
 10   55e514e  routed, sign-off failed      run 10      +117.7    +57.8      140
 11   c9dbd02  routed, sign-off open        run 11      +117.7    +57.8      140
 12   f8a442f  routed, signed off (run 12)  run 12      +117.7    +57.8      140
+13   24edcf5  routed, sign-off failed      run 13      +74.5     +50.2      131
 ===  =======  ===========================  ==========  ========  =========  =======
 
 Event link slacks are the worst of its 260 paths, the ECO stage's own timing:
 global route for run 01, extracted wires after the incremental route for runs
-02, 08, 09, 10, 11 and 12 (ECO run 01 and 02 records, Run 08 to Run 12
-records).
+02 and 08 to 13 (ECO run 01 and 02 records, Run 08 to Run 13 records).
 
-RTL freeze: the RTL is frozen at commit 2435806. Runs 04 to 12 use it.
+RTL freeze: the RTL was frozen at commit 2435806, which runs 04 to 12 use.
+Run 13 uses the RTL of 24edcf5, which changes the ingress.

@@ -16,38 +16,45 @@ the north half of the east edge, their budgets tighten to 555 ps, and only
 buffers, sizes and placement change on the event link's paths, with the clock
 trees, macros and every other pin as they were.
 
-<img src="runs/images/11-readme.png" width="160" alt="base revision, routed layout of run 11, signal wires">
-<img src="runs/images/11-eco-readme.png" width="160" alt="ECO revision, routed layout of run 11, signal wires">
+<img src="runs/images/13-readme.png" width="160" alt="base revision, routed layout of run 13, signal wires">
+<img src="runs/images/13-eco-readme.png" width="160" alt="ECO revision, routed layout of run 13, signal wires">
 
-Base revision (left) and ECO revision (right) of run 11: signal wiring of the
+Base revision (left) and ECO revision (right) of run 13: signal wiring of the
 routed layouts; the ECO's event link pins stand at the top of the east edge.
 
-**Status: release 1.1 is the signed-off release.** Release 1.1 is the design
-of commit f8a442f with run 12's records (tag `release-1.1`): one clean,
-unattended `make signoff RECORD=--record` of that commit from an empty build
-folder gave `SIGNOFF PASS seg` and `SIGNOFF PASS seg_eco`, every own check of
-both revisions passed, and `signoff run --release` passed on both (Run 12
-record). Its layouts are byte-identical to run 11's, which were built from
-commit c9dbd02; f8a442f adds only the sign-off settings, checks and tests
-named below. Release 1.0.1 (design of commit 10aec7a, tag `release-1.0.1`,
-run 09) was the signed-off release before it and still builds from that
-commit. Tags are local names for these commits; the commits are what the
-records cite. Commits after f8a442f add records, documents and the work on
-release 1.2 below; of what `make signoff` runs they change only the spare
-check, which now measures the distance over clusters with no cell in use (the
-same figures on both unused layouts) and gains `spares-used-test`.
+**Status: release 1.1.1 is laid out and not signed off.** Release 1.1.1 is
+release 1.1 with one RTL fix: a packet whose last beat the block took after a
+reset pin fell was still carried out when it ended at the first two link
+edges after the fall, so a sender that sent it again, as the interface asks,
+had it carried out twice (interface, Resets; specification, Clocks, resets
+and modes). The ingress now holds each commit for two link cycles and moves
+its pointers back on a parser reset. Both revisions were laid out again from
+the fixed RTL in run 13, from a clean checkout of commit 24edcf5 (Run 13
+record). Both revisions failed sign-off on `rtl` alone, which cannot
+partner registers that synthesis merged and named otherwise than the check
+does (a `tool:` item in `signoff/pending`; `equiv` and the gate-level bench
+pass), and the project's clock report failed on both, with `clk` insertion
+at SS 350.6 ps on the base and 351.3 ps on the ECO revision against the
+limit of 350 ps. Every other check passed. The base's pins are where
+release 1.1 put them, but the ECO stage places the event link pins by the
+layout, so 127 of the 130 stand elsewhere along the east edge
+(`views/eco/seg_top.lef`). The next step is a tree without
+the builder's root buffer in series with every tap buffer, which a trial
+judged at global route (Run 13 record, The clock insertion miss).
 
-**Release 1.2 is in progress and not signed off.** It adds a `STATUS`
-register at 0x06 (a sticky `BAD_ADDRESS` flag, write one to clear) and
-changes `ID` to 0x5E15, to be made in metal from the spare cells on both
-revisions (interface, Release 1.2: STATUS and ID). The function change is a
-patch in `eco/` that `make fix-source` applies to a copy of the frozen RTL,
-model and bench; its bench and model tests pass, and its new case fails on
-release 1.1's RTL as it must (`make fix-bench`, `make fix-case-frozen-rtl`).
-The fix plan (Release 1.2 metal fix plan) takes 17 spare gates and one spare
-flop from clusters `spare_c086` and `spare_c097`, and its design review
-(design review, Release 1.2 metal fix) left nine rows open. No fixed layout
-has been made yet.
+Release 1.1 (commit f8a442f, run 12) is the last signed-off release and has
+the link reset fault. Release 1.0.1 (commit 10aec7a, run 09) was signed off
+before it. Tags are local names for these commits; the commits are what the
+records cite.
+
+Release 1.2's metal fix (a `STATUS` register at 0x06 and `ID` 0x5E15 from the
+spare cells) was planned and reviewed for release 1.1's layout and is in no
+release, because release 1.1.1 replaced that layout (Release 1.2 metal fix
+plan). Its patch and scripts (`eco/status_register.patch`,
+`flow/fix_source.py`, `flow/fix_plan/`, the `fix-*` targets) and the metal
+fix rehearsed on run 11's base (`flow/fixes/scan_hop_hold.tcl`,
+`make signoff-fix`, `signoff/seg_fix.toml`) stay in the tree, are part of
+neither `make signoff` nor `make ci`, and run at commit a3a1ef1.
 
 What release 1.1 changes from 1.0.1, and why (Run 10, 11 and 12 records):
 
@@ -83,36 +90,37 @@ What release 1.1 changes from 1.0.1, and why (Run 10, 11 and 12 records):
   340.9 ps at SS; the coupling of the rerouted nets remains (+0.4 ps on the
   latest sink at FF).
 
-**RTL freeze.** The RTL is frozen at commit 2435806: `rtl/` and `design.json`
-have not changed since, and runs 04 to 12 use it. From here on an RTL change
-needs a reason from a report, a review or a failing test, written in its commit
-message, and CI runs coverage.
+**RTL freeze.** The RTL was frozen at commit 2435806, which runs 04 to 12
+use. It has changed once since, in `rtl/seg_ingress.sv` at commit 24edcf5 for
+the link reset fault, which a new testbench case shows (Budgerigar-SEG
+verification, Testbench runs), and run 13 uses that. An RTL change needs a reason
+from a report, a review or a failing test, written in its commit message, and
+CI runs coverage.
 
 ## Targets
 
-Figures of both revisions are run 12's, of the signed-off release 1.1
-(commit f8a442f; its layouts and sign-off figures equal run 11's and, on the
-base, run 10's); run 09's, of release 1.0.1, follow each in brackets where
-they differ. Sign-off's figures are at 5% OCV on extracted
+Figures of both revisions are run 13's, of release 1.1.1 (commit 24edcf5,
+not signed off); run 12's, of the signed-off release 1.1, follow each in
+brackets where they differ. Sign-off's figures are at 5% OCV on extracted
 parasitics; insertion delays come from the project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, release bars passed | PASS, release bars passed |
-| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +22.7 ps (+1.5); TT +288.8, FF +427.7 | +22.7 ps (+1.5); TT +222.1, FF +280.6 |
-| hold at FF | >= 0 | +0.7 ps (+4.0); SS +18.5, TT +12.1 | +0.7 ps (+4.0); SS +18.5, TT +12.1 |
-| scan shift at 100 MHz | setup and hold >= 0, every register | 15,073 of 15,073 register clock pins timed; setup +487.7 / +628.2 / +706.9 ps, hold +18.5 / +12.1 / +1.0 ps at SS / TT / FF | 15,073 of 15,073 timed; setup +486.9 / +628.8 / +705.1 ps, hold +18.5 / +12.1 / +1.0 ps |
-| event link budgets | base 444 ps, ECO 555 ps | output setup +412.3 ps at SS (+416.1) | output setup +235.1 ps at SS (+236.1); the ECO stage's own: setup +117.7 / +294.3 ps, hold +147.9 / +57.8 ps at SS / FF |
-| ECO change | at most 3% of the base's cells | -- | 140 cells (8 added, 2 resized, 130 moved), 0.189% by sign-off; no spare cell among them; 268 nets rerouted by the ECO stage (sign-off counts 271), every clock net's wiring as in the base |
-| spare cells | clusters within 30 um of every row point (Spare cells) | 148 clusters, 2,664 cells, 343.1 um2 (2.92% of cell area); largest distance 27.0 um | the base's, unchanged and unused |
+| sign-off | SIGNOFF PASS | FAIL on `rtl` alone, a `tool:` item (PASS) | FAIL on `rtl` alone, a `tool:` item (PASS) |
+| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +50.6 ps (+22.7); TT +324.1, FF +392.6 | +50.6 ps (+22.7); TT +187.6, FF +252.5 |
+| hold at FF | >= 0 | +2.5 ps (+0.7); SS +20.7, TT +12.5 | +2.5 ps (+0.7); SS +20.7, TT +12.5 |
+| scan shift at 100 MHz | setup and hold >= 0, every register | 15,090 of 15,090 register clock pins timed; setup +543.1 / +674.4 / +745.4 ps, hold +20.7 / +12.5 / +2.5 ps at SS / TT / FF | 15,090 of 15,090 timed; setup +543.2 / +674.6 / +744.1 ps, hold +20.7 / +12.5 / +2.5 ps |
+| event link budgets | base 444 ps, ECO 555 ps | output setup +408.2 ps at SS (+412.3) | output setup +225.7 ps at SS (+235.1); the ECO stage's own: setup +74.5 / +265.3 ps, hold +132.5 / +50.2 ps at SS / FF |
+| ECO change | at most 3% of the base's cells | -- | 131 cells (1 resized, 130 moved), 0.177% by sign-off (140, 0.189%); no spare cell among them; 260 nets rerouted, every clock net's wiring as in the base |
+| spare cells | clusters within 30 um of every row point (Spare cells) | 148 clusters, 2,664 cells; largest distance 27.0 um | the base's, unchanged and unused |
 | throughput | <= 68 cycles a burst | 68 | 68 |
-| cells | about 50,000, corrected to 66,000 (limit 100,000) | 66,019 synthesised, 76,758 placed (73,918) | 76,766 placed (73,926) |
+| cells | about 50,000, corrected to 66,000 (limit 100,000) | 65,807 synthesised (66,019), 76,551 placed (76,758) | 76,551 placed (76,766) |
 | macros | 17 | 17 | 17 |
-| starting utilisation | 52% | 52.0% (54.6% with the tree, repair and spares) | 54.6% |
+| starting utilisation | 52% | 52.0% (54.5% with the tree, repair and spares) | 54.5% |
 | outline | about twice as tall as wide, die area <= 116,000 um2 | 237.2 x 474.7 um core, 115,668 um2 die | the base's |
-| SLVT share | <= 35% of cells | 7.8% (LVT 28.2%, RVT 64.0%) | 7.8% (LVT 28.2%, RVT 63.9%) |
-| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | clk 340.9 ps at SS (349.6; mean 307.6), 244.9 ps at FF; link_clk 195.2 / 129.6 ps | clk 340.9 ps at SS (349.8; mean 307.7), 245.3 ps at FF; link_clk 195.2 / 129.6 ps |
-| static IR drop | <= 2% per rail | VDD 1.73%, VSS 0.95% (1.85%, 1.07%) | VDD 1.73%, VSS 0.95% |
+| SLVT share | <= 35% of cells | 7.8% (LVT 28.2%, RVT 64.0%) | 7.8% |
+| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | **clk 350.6 ps at SS** (340.9; mean 314.7), 260.2 ps at FF; link_clk 179.8 / 119.6 ps | **clk 351.3 ps at SS** (340.9; mean 314.7), 260.7 ps at FF; link_clk 179.8 / 119.6 ps |
+| static IR drop | <= 2% per rail | VDD 1.67%, VSS 1.04% (1.73%, 0.95%) | VDD 1.67%, VSS 1.04% |
 | routing | clean | 0 router violations | 0 router violations |
 | LVS (trace of the GDS) | clean | passed | passed |
 | DRC (kit deck) | no class beyond a stock block's | none, on the windows that sign-off samples | none |
@@ -123,12 +131,11 @@ Each run's record in `runs/` names its commit.
 
 - Spare clusters stand by a grid over every row point, not by the logic, so
   the channels between the SRAM columns and the margins carry as many as the
-  middle band. At the specification's 30 um every cluster has logic in reach
-  (0 of 148 without a functional cell within 30 um in run 12), but 21 have
-  their nearest functional cell 10 to 30 um away, mostly along the east edge
-  and in the south and north margins. The next base should judge its
-  clusters from every functional cell (Budgerigar-SEG specification, Spare
-  cells).
+  middle band. In run 13, 2 of the 148 clusters (`spare_c009`, `spare_c019`)
+  have no functional cell within the specification's 30 um (none in run 12),
+  and 19 more have their nearest one 10 to 30 um away. The next base should
+  judge its clusters from every functional cell (Budgerigar-SEG
+  specification, Spare cells).
 - 57 of the 148 clusters are each the only cluster within 30 um of some row
   points, so a fix that uses any cell of one of them fails the spare check on
   the distance, which counts only clusters with no cell in use; no rule yet
@@ -138,18 +145,22 @@ Each run's record in `runs/` names its commit.
   acts only through a scan input in functional mode is outside it; the scan
   shift simulation covers the chains (Budgerigar-SEG verification, RTL against
   the final netlist).
-- `clk` insertion delay at SS is 340.9 ps against the aim of 340 ps (limit
-  350 ps), set by one clock-gate copy of 412 registers (Run 11 and Run 12
-  records).
-- Hold at FF is +0.7 ps on both revisions, on a scan hop between two spare
-  flops, which the routed repair leaves alone; the rehearsed fix widens it on
-  its own revision only (Run 11 and Run 12 records).
-- One metal-only fix has been rehearsed, a spare buffer on a scan path; the
-  functional fix of release 1.2 is planned and reviewed but not made, and
-  neither of the specification's recipes for a spare gate or an enabled
-  register has been built or simulated (Budgerigar-SEG verification, Known
-  weaknesses). `signoff/seg_fix.toml` now judges release 1.2's patched
-  function, so the rehearsed fix no longer matches it.
+- `clk` insertion delay at SS is 350.6 ps on the base and 351.3 ps on the
+  ECO revision of run 13, over the limit of 350 ps, set by the egress
+  corner's tap under two BUFx16f in series (Run 13 record).
+- Sign-off's `rtl` check fails on run 13's layouts on registers that
+  synthesis merged, and no check of the project's own stands in for it; the
+  final netlist's function rests on `equiv` against the synthesis netlist and
+  on the bench run on both netlists (Run 13 record).
+- Hold at FF is +2.5 ps on both revisions, on a scan hop between two spare
+  flops, which the routed repair leaves alone (Run 13 record).
+- No simulation has a first synchroniser stage that resolves a reset's fall
+  late; that case rests on reasoning (Budgerigar-SEG verification, Known
+  weaknesses).
+- One metal-only fix has been rehearsed, a spare buffer on a scan path of
+  run 11's base, and neither of the specification's recipes for a spare gate
+  or an enabled register has been built or simulated (Budgerigar-SEG
+  verification, Known weaknesses).
 - The Liberty views are given for an ideal transition at the input pins; flat
   timing with the parent's own driver is the reference where that matters
   (integration notes, Hand-off views).
@@ -163,7 +174,7 @@ Each run's record in `runs/` names its commit.
   saved clock wires are put back after it (ECO run 02 and Run 11 records).
 - The incremental route that `route_buffer` would use has run only in the
   ECO stage and the fix rehearsal; `route_buffer` itself found no miss in
-  runs 10 to 12.
+  runs 10 to 13.
 
 ## Layout of the repository
 
@@ -173,7 +184,7 @@ Each run's record in `runs/` names its commit.
 | `rtl/` | SystemVerilog, one module per file, macros and special cells behind `seg_ram_*`, `seg_clock_gate`, `seg_sync` |
 | `model/` | reference model, case generator and its unit tests |
 | `tests/cases/` | the model's generated cases (do not edit; run `python3 model/gen_cases.py`) |
-| `eco/` | release 1.2's function change (`STATUS`, `ID` 0x5E15) as a patch on the frozen RTL, model and bench, applied to a copy by `make fix-source` |
+| `eco/` | release 1.2's function change (`STATUS`, `ID` 0x5E15) as a patch on release 1.1's RTL, model and bench; runs at commit a3a1ef1 |
 | `tb/` | testbench, four-state check, scan shift simulation, own model of `fakeregfile_64x64` |
 | `constraints/` | SDC for the `func` and `shift` modes, and the ECO's functional SDC |
 | `flow/` | ORFS synthesis settings, the project's Tcl stages and its own checks of the layout |
@@ -194,11 +205,9 @@ Only the ASAP7 kit is used.
 
 This is what `.ci/run` calls after installing its packages. It runs the model's
 unit tests, `signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants`,
-the four-state check, release 1.2's patched model tests and bench and its new
-case on release 1.1's RTL (`fix-test-model`, `fix-bench`,
-`fix-case-frozen-rtl`, 38 s together from an empty copy), the flow through
-global placement with the floorplan and scan check, and `signoff run --early`
-on the placed database. It takes about 20 minutes.
+the four-state check, the flow through global placement with the floorplan
+and scan check, and `signoff run --early` on the placed database. It takes
+about 20 minutes.
 
 `make place` runs the flow to detailed placement and `make final` on to the
 base revision's GDS; `make eco` builds the ECO revision on it
@@ -242,15 +251,15 @@ peak resident memory of its process tree to `build/seg/reports/memory.tsv`
 (`flow/peak_memory.py`, sampled once a second), and `make signoff` prints the
 table at the end.
 
-In run 12, from a clean checkout on this machine with other work beside it,
-the base took 104 minutes to its GDS (detailed route 78 minutes, 25.2 GB),
-and the three sign-off phases 94 minutes: the ECO stage 39 minutes (28.1 GB)
-beside the base's views and own checks (30 minutes, 3.6 GB at most), the
-base's sign-off 33 minutes (22.1 GB) beside the ECO's views and own checks
-(26 minutes), and the ECO's sign-off 20 minutes on fourteen cores (28.3 GB).
-The whole run took 3 h 18 min, and the sign-off recipe's whole process tree
-held at most 31.1 GB (Run 12 record, which lists every step). Run 11 took
-2 h 44 min with less beside it.
+In run 13, from a clean checkout on a newly installed machine with light
+work beside it, the base took 101 minutes to its GDS (detailed route 72
+minutes, 25.1 GB), and the three sign-off phases 90 minutes: the ECO stage
+40 minutes (27.7 GB) beside the base's views and own checks (31 minutes,
+3.8 GB at most), the base's sign-off 32 minutes (21.7 GB) beside the ECO's
+views and own checks (27 minutes), and the ECO's sign-off 18 minutes on
+fourteen cores (29.5 GB). The whole run took 3 h 14 min, and the sign-off
+recipe's whole process tree held at most 31.1 GB (Run 13 record, which lists
+every step).
 The memory figures are samples taken once a second of the resident sizes
 summed over a step's processes: a peak shorter than a second can be missed,
 and pages that processes share are counted once for each. Each stage runs in
@@ -259,16 +268,11 @@ of make stops a running stage was not tried.
 `make fix FIX=flow/fixes/NAME.tcl` makes a metal-only fix of the base's
 final layout from its spare cells (`flow/metal_fix.tcl`: no cell added,
 removed, resized or moved, only the changed nets routed, every clock wire
-held), and `make signoff-fix` checks it: the spare check with the used cells
-listed, the scan shift simulation and `signoff/seg_fix.toml`, which holds the
-base layers frozen. `make fix-test` shows the stage stopping on five bad
-fixes. Neither is part of `make signoff` (integration notes, Spare cells and
-metal-only fixes). Since release 1.2's patch, `signoff/seg_fix.toml` judges
-the patched copy's function (`make fix-source`), so it serves the metal fix of
-that change. The rehearsed scan-path fix, which changes no function, no longer
-matches it. `make fix-bench` and `make fix-case-frozen-rtl` run the patched
-bench and the new case on release 1.1's RTL (Budgerigar-SEG verification,
-Release 1.2's function change).
+held), and `make fix-test` shows the stage stopping on five bad fixes
+(integration notes, Spare cells and metal-only fixes). Neither is part of
+`make signoff`, and neither has run on run 13's layout. The one fix in `flow/fixes/`, `make signoff-fix` and the
+`fix-*` targets of release 1.2 were made for release 1.1's layout and run at
+commit a3a1ef1.
 `make views` writes the hand-off views of each
 revision into `build/seg/views/REVISION` (LEF, netlist, SPEF per corner,
 Liberty for max and min analysis at SS and FF, SDC of both modes) and checks
