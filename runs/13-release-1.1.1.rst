@@ -147,8 +147,25 @@ ICGx1 is too weak for 16 branch buffers. With placement parasitics and the
 clock wires at M5, the latest ``clk`` arrival fell from 389.9 to 383.6 ps
 (south bank read data, whose tap buffer stands 14 um from its tree's root)
 and the egress corner's free registers from 388.3 to below 374.5 ps. Setup
-at global route went from +22.3 to +24.7 ps and hold stayed +9.1 ps. It has
-not been routed.
+at global route went from +22.3 to +24.7 ps and hold stayed +9.1 ps.
+
+The trial was then routed in the same build (16:31 to 17:40, beside the CI
+check of 96a338b): 0 violations, and after the routed repair setup at SS
++51.7 ps and hold at FF -0.9 ps on the repair stage's extraction, with two
+hold misses left for ``route_buffer``. That step did not finish, because a
+second make in the same folder started it again; the layout has no
+``final.odb``. The clock report on its ``route_repair.odb``, whose clock
+wiring ``route_buffer`` keeps, reads at SS and FF::
+
+    clk           14832    211.5    312.2    347.2      132    292.4    309.1
+    clk           14832    152.2    218.3    257.5      132    204.7    227.0
+
+Against run 13's base the earliest register comes 60.6 ps sooner, the mean
+2.5 ps, and the latest register is again a clock gate's group, the activity
+gate's copy in the east channel of the north tier, which set release 1.1's
+figure: its ICGx1 output (263.3 ps) feeds the builder's root buffer and two
+more levels to 347.2 ps. That meets the limit by 2.8 ps, misses the aim of
+340 ps, and widens the spread from 78.5 to 135.7 ps.
 
 Figures
 -------
@@ -192,7 +209,9 @@ Not done
 --------
 
 * ``clk`` insertion is 0.6 ps (base) and 1.3 ps (ECO) over the limit. The
-  trial above was not routed, and no fix of the tree was made for this run.
+  trial above meets it by 2.8 ps on a routed layout that did not reach its
+  final stage; it is not committed, and no fix of the tree was made for this
+  run.
 * ``rtl`` fails on both revisions on registers that synthesis merged; it
   stands as a ``tool:`` item with no own check in its place.
 * The release bars were not run, since the run did not pass.

@@ -38,9 +38,10 @@ at SS 350.6 ps on the base and 351.3 ps on the ECO revision against the
 limit of 350 ps. Every other check passed. The base's pins are where
 release 1.1 put them, but the ECO stage places the event link pins by the
 layout, so 127 of the 130 stand elsewhere along the east edge
-(`views/eco/seg_top.lef`). The next step is a tree without
-the builder's root buffer in series with every tap buffer, which a trial
-judged at global route (Run 13 record, The clock insertion miss).
+(`views/eco/seg_top.lef`). The next step is a tree without the builder's
+root buffer in series with every tap buffer. A routed trial of that reached
+347.2 ps, limited by a clock gate's group (Run 13 record, The clock
+insertion miss).
 
 Release 1.1 (commit f8a442f, run 12) is the last signed-off release and has
 the link reset fault. Release 1.0.1 (commit 10aec7a, run 09) was signed off
@@ -206,8 +207,9 @@ Only the ASAP7 kit is used.
 This is what `.ci/run` calls after installing its packages. It runs the model's
 unit tests, `signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants`,
 the four-state check, the flow through global placement with the floorplan
-and scan check, and `signoff run --early` on the placed database. It takes
-about 20 minutes.
+and scan check, and `signoff run --early` on the placed database. It took
+27 minutes on a clean clone of commit 96a338b on this machine, over the aim
+of 20 minutes (global placement alone took 581 s).
 
 `make place` runs the flow to detailed placement and `make final` on to the
 base revision's GDS; `make eco` builds the ECO revision on it
