@@ -347,6 +347,31 @@ foreach net [$block getNets] {
   puts "$name split into $index branches of [llength $loads] buffers"
 }
 
+# Tap roots
+# The builder puts its root buffer at the driver of each net that it is given, so every tap buffer drove one load, the
+# builder's root buffer beside it: two BUFx16f in series below each tap, about 26 ps at the slow corner. The root's loads
+# move onto the tap net and the root goes. Clock gates keep theirs, since an ICGx1 is too weak for the root's loads.
+set merged 0
+foreach name $tap_nets {
+  set tap_net [$block findNet $name]
+  set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set root_net [[$root findITerm Y] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+  incr merged
+}
+puts "$merged of [llength $tap_nets] tap buffers now drive their trees without the builder's root buffer"
+
 # Each SRAM clock pin gets a buffer of its own at the pin, fed from the net one level above the nearest leaf of its
 # clock's register tree (below no clock gate). The pin is then clocked a little ahead of the registers around it, which
 # eases the 50 ps hold at its inputs, and its 25 fF no longer sits at the end of a long wire.
