@@ -475,11 +475,13 @@ own-checks:
 	  $(MEASURE) $$check -- $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
 
-# The sign-off configurations hold every scan master's SI at 0 with scan_en in the rtl check. Each faulted copy of
-# the final layout (tests/rtl_hold_fault.tcl) must still fail that check, on its registers item and naming the
-# faulted register: one functional register's scan enable tied high, and a spare flop's QN on a functional
-# register's D pin. Sign-off's report of each run is kept in $(BUILD)/rtl_fault/NAME/signoff.
-RTL_FAULTS := se_high spare_qn
+# The sign-off configurations hold every scan master's SI at 0 with scan_en in the rtl check, and list delay-line
+# registers under [[retimed]]. Each faulted copy of the final layout (tests/rtl_hold_fault.tcl) must still fail that
+# check: one functional register's scan enable tied high, and a spare flop's QN on a functional register's D pin,
+# each on the registers item and naming the faulted register; and an inverter before a register of a listed delay
+# line, on the registers or macros item, since no proof names a listed register. Sign-off's report of each run is
+# kept in $(BUILD)/rtl_fault/NAME/signoff.
+RTL_FAULTS := se_high spare_qn line_d
 RTL_FAULT_REGISTER := u_config.burst_count[1]
 .PHONY: rtl-hold-test
 rtl-hold-test: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
@@ -498,10 +500,12 @@ rtl-hold-test: | $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb)
 	for fault in $(RTL_FAULTS); do \
 	  report=$(BUILD)/rtl_fault/$$fault/signoff/report.json; \
 	  [ -e $(BUILD)/rtl_fault/$$fault.odb ] || continue; \
-	  $(PYTHON) -c 'import json, sys; item = {i["name"]: i for i in json.load(open(sys.argv[1]))["checks"]["rtl"]["items"]}["registers"]; \
-	    sys.exit(0 if item["status"] == "fail" and sys.argv[2] in item["text"] else 1)' $$report '$(RTL_FAULT_REGISTER)' \
-	    && echo "rtl-hold-test $$fault: rtl fails as it must ($$(grep -o 'fail registers: [^:]*: [^,]*' $(BUILD)/rtl_fault/$$fault.log | head -1))" \
-	    || { echo "rtl-hold-test $$fault: FAIL, the rtl check did not fail on $(RTL_FAULT_REGISTER) ($$report)"; status=1; }; \
+	  if [ $$fault = line_d ]; then want=registers,macros; name=; else want=registers; name='$(RTL_FAULT_REGISTER)'; fi; \
+	  $(PYTHON) -c 'import json, sys; items = {i["name"]: i for i in json.load(open(sys.argv[1]))["checks"]["rtl"]["items"]}; \
+	    sys.exit(0 if any(items[w]["status"] == "fail" and sys.argv[3] in items[w]["text"] for w in sys.argv[2].split(",")) else 1)' \
+	    $$report $$want "$$name" \
+	    && echo "rtl-hold-test $$fault: rtl fails as it must ($$(grep -o 'fail [a-z]*: [^:]*: [^,]*' $(BUILD)/rtl_fault/$$fault.log | head -1))" \
+	    || { echo "rtl-hold-test $$fault: FAIL, the rtl check did not fail on $$want $$name ($$report)"; status=1; }; \
 	done; \
 	[ $$status = 0 ] && echo "RTL HOLD TEST PASS" || echo "RTL HOLD TEST FAIL"; exit $$status
 

@@ -53,6 +53,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched after placement; in functional mode (scan_en = 0) no scan input reaches a register's next state, so every scan master's SI (SDFHx1, the only scan master of the final netlists) is held at 0 too, which takes the spare flops on the chains out of the functional registers' fan-in; make rtl-hold-test shows the check failing with the holds in on two faulted copies"
 
+# Registers that synthesis renames and merges beyond the rtl check's partnering
+[[retimed]]
+registers = ["u_pipeline.u_event.u_deviation_fields.line", "u_pipeline.u_rescale.u_level_fields.line", "u_context.u_bank0_word3.write_data_q", "u_context.u_bank1_word3.write_data_q"]
+reason = "synthesis maps each delay line (an unpacked array) as a memory and then as registers named by their place in the flattened memory, and keeps one register of each set of equal ones: the event builder's deviation line and the rescale's level line share their registers with the lines ahead of them, and bits 14:0 of each bank's word-3 write data, which the RTL loads with 0, become a tie cell; the check's own reading of the RTL names and keeps these registers otherwise and finds no partner for 107 of them (98 of the deviation line, 7 of the level line, bit 4 of each write data bus), so what they feed rests on the check's random runs; make rtl-hold-test shows the check failing with an inverter before a register of the deviation line"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
