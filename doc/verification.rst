@@ -389,7 +389,7 @@ registers' clocks and resets, and 1,169 macro inputs, in about 260 s. In
 run 12's ``make signoff`` it passed the same on both revisions.
 
 ``make rtl-hold-test`` shows that the hold hides no functional fault. It
-writes two faulted copies of the base's final layout
+writes two faulted copies of the base's final layout for the holds
 (``tests/rtl_hold_fault.tcl``) and runs the check on each with the holds in:
 one with the scan enable of ``u_config.burst_count[1]`` tied high by a new
 tie cell, so that the register loads its scan input, and one with the QN of
@@ -402,18 +402,26 @@ register; it names it first. With no fault (``RTL_FAULTS=none``) the check
 passes and the test fails, as it must. The test is one of the own checks of
 ``make signoff``, and in run 12 both copies of that run's base failed alike.
 
-On run 13's layouts, synthesised from the RTL of commit 24edcf5, the check
-fails again on both revisions: 667 of 16,075 registers and 48 of 1,169 SRAM
-inputs read as differing, behind 107 registers of the RTL and 408 of the
-netlist left without a partner. These are delay-line registers of the event
-builder that synthesis merged as equal, keeping other names than the check
-keeps in its own reading of the RTL (``u_root_fields.line[0]`` against
-``u_deviation_fields.line[9]``). ``equiv`` proves the final netlist equal to
-the synthesis netlist and ``gatesim`` passes the bench on both, but no check
-compares the synthesis netlist with the RTL, so the items stand as ``tool:``
-rows in ``signoff/pending``. ``rtl-hold-test`` still passed in that run, with
-each faulted copy failing on 668 registers, the faulted one first, against
-the 667 of the unfaulted layout, so it shows less there than in run 12.
+Synthesis maps each delay line (``seg_delay``, an unpacked array) as a
+memory and then as registers named by their place in the flattened memory,
+and keeps one register of each set of equal ones. The check's own reading of
+the RTL names and keeps these registers otherwise, and on run 13's layouts,
+synthesised from the RTL of commit 24edcf5, it found no partner for 107
+registers of the RTL: 98 of the event builder's deviation line
+(``u_deviation_fields``), 7 of the rescale's level line
+(``u_level_fields``) and bit 4 of each bank's word-3 write data, whose bits
+14:0 the RTL loads with 0 and synthesis ties low. 667 registers and 48 SRAM
+inputs behind them read as differing. The configurations of ``seg`` and
+``seg_eco`` therefore list those two lines and two buses under
+``[[retimed]]``, so that what they feed rests on the check's random runs. On
+the synthesis netlist of the same RTL, the check then passed 6 of 6 (397 s),
+against the 667 differing registers without the entry.
+
+``rtl-hold-test`` makes a third faulted copy for this entry: an inverter
+before the D pin of a register of the deviation line. No proof names a
+listed register, so this copy must fail the registers or the macros item.
+On the synthesis netlist it failed both (516 registers and 96 SRAM inputs
+differing, 470 s).
 
 Continuous integration
 ----------------------
@@ -452,6 +460,12 @@ Known weaknesses
   scan masters' SI held at 0 (RTL against the final netlist). A fault
   confined to a scan input in functional mode is out of its reach by
   definition, and the scan shift simulation covers the chains.
+* The registers of the deviation and level delay lines and of the two word-3
+  write data buses are not proved register by register: what they feed rests
+  on the ``rtl`` check's random runs (RTL against the final netlist). The
+  faulted copy with an inverted delay-line register fails, but that failure
+  also spreads over the partnering of hundreds of other registers, so it
+  shows that such a fault is seen, not which register holds it.
 * Hold at FF is +0.7 ps in runs 10 and 11, on a scan hop between two spare
   flops of neighbouring clusters; the routed repair leaves spare cells out of
   its Vt swaps, and the tree and global route repair left it under their
