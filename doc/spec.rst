@@ -631,7 +631,11 @@ lies far from its gate; gate copies are not split, since more copies load the
 span nets and made the tree later at the trial's clock tree stage.
 The trunk, spine and span nets are routed at double spacing on M4 to
 M7, at the layers' own width, since the kit allows only the widths of each
-layer's width table. The stock builder draws only the leaves under each tap and gate.
+layer's width table. The stock builder draws only the leaves under each tap and gate. It puts a
+root buffer at the start of every net that it is given. That root is
+removed, so that each tap buffer drives the builder's first level itself,
+and so does each gate copy, which becomes an ICGx5 for it, since an ICGx1
+is too weak for the branch buffers.
 Finally each tap or gate that comes out early gets buffers of about 25 ps
 each, until it lies within 40 ps of the latest.
 

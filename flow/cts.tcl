@@ -347,30 +347,58 @@ foreach net [$block getNets] {
   puts "$name split into $index branches of [llength $loads] buffers"
 }
 
-# Tap roots
+# Tap and gate roots
 # The builder puts its root buffer at the driver of each net that it is given, so every tap buffer drove one load, the
 # builder's root buffer beside it: two BUFx16f in series below each tap, about 26 ps at the slow corner. The root's loads
-# move onto the tap net and the root goes. Clock gates keep theirs, since an ICGx1 is too weak for the root's loads.
-set merged 0
-foreach name $tap_nets {
-  set tap_net [$block findNet $name]
-  set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+# move onto the tap net and the root goes. Each clock gate copy whose gated net feeds only such a root becomes an ICGx5
+# of its Vt and drives the root's loads itself too, one level less below the gate: an ICGx1 is too weak for them, and
+# the activity gate's copies, each under an ICGx1 and the root, were the latest registers of a routed trial with the
+# tap roots alone.
+proc builder_root {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
+    return ""
   }
-  set root [[lindex $loads 0] getInst]
+  return [[lindex $loads 0] getInst]
+}
+proc drop_root {net root} {
   set root_net [[$root findITerm Y] getNet]
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
-      $iterm connect $tap_net
+      $iterm connect $net
     }
   }
   odb::dbInst_destroy $root
   odb::dbNet_destroy $root_net
-  incr merged
+}
+set merged 0
+foreach name $tap_nets {
+  set tap_net [$block findNet $name]
+  set root [builder_root $tap_net]
+  if {$root ne ""} {
+    drop_root $tap_net $root
+    incr merged
+  }
 }
 puts "$merged of [llength $tap_nets] tap buffers now drive their trees without the builder's root buffer"
+set merged 0
+foreach name $gated_nets {
+  set gated_net [$block findNet $name]
+  set root [builder_root $gated_net]
+  if {$root eq ""} {
+    continue
+  }
+  set gate [[$gated_net getFirstOutput] getInst]
+  set strong [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICGx5]]
+  if {$strong eq "NULL"} {
+    error "No ICGx5 for [$gate getName]"
+  }
+  $gate swapMaster $strong
+  drop_root $gated_net $root
+  incr merged
+}
+puts "$merged of [llength $gated_nets] clock gates now ICGx5 driving their trees without the builder's root buffer"
 
 # Each SRAM clock pin gets a buffer of its own at the pin, fed from the net one level above the nearest leaf of its
 # clock's register tree (below no clock gate). The pin is then clocked a little ahead of the registers around it, which
