@@ -22,6 +22,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 11   c9dbd02  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
 12   f8a442f  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
 13   24edcf5  sign-off   5            +50.6   0      +2.5   0         0, 0 (+)   11,705 um2
+14   92f0f21  routed     5            +51.7   0      -0.9   0         0          --
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -51,7 +52,11 @@ and passed the release bars, and it is release 1.1 (Run 12 record). Run 13
 is the same from 24edcf5, whose ingress drops packets that end after a reset
 pin falls; both revisions failed sign-off on ``rtl`` alone, a ``tool:`` item,
 and the clock report on ``clk`` insertion (350.6 and 351.3 ps), so it is not
-a release (Run 13 record).
+a release (Run 13 record). Run 14 is a clean ``make signoff`` from 4a9af4a,
+whose tree has no builder's root buffer below the tap buffers, continued at
+92f0f21, whose ``rtl`` check lists the merged delay lines; it was stopped
+in the base's routed buffering step, and its figures are the routed repair
+stage's own, on its extraction, before two hold buffers (Run 14 record).
 ``signoff.csv`` holds the figures of both revisions (``seg`` and
 ``seg_eco``) that run 13 wrote with ``signoff run --record``. Those of
 release 1.1 (runs 11 and 12) are in the file at commit a3a1ef1, and run 09's,

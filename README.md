@@ -30,18 +30,31 @@ had it carried out twice (interface, Resets; specification, Clocks, resets
 and modes). The ingress now holds each commit for two link cycles and moves
 its pointers back on a parser reset. Both revisions were laid out again from
 the fixed RTL in run 13, from a clean checkout of commit 24edcf5 (Run 13
-record). Both revisions failed sign-off on `rtl` alone, which cannot
-partner registers that synthesis merged and named otherwise than the check
-does (a `tool:` item in `signoff/pending`; `equiv` and the gate-level bench
-pass), and the project's clock report failed on both, with `clk` insertion
-at SS 350.6 ps on the base and 351.3 ps on the ECO revision against the
-limit of 350 ps. Every other check passed. The base's pins are where
-release 1.1 put them, but the ECO stage places the event link pins by the
-layout, so 127 of the 130 stand elsewhere along the east edge
-(`views/eco/seg_top.lef`). The next step is a tree without the builder's
-root buffer in series with every tap buffer. A routed trial of that reached
-347.2 ps, limited by a clock gate's group (Run 13 record, The clock
-insertion miss).
+record). Both revisions failed sign-off on `rtl` alone, which found no
+partner for delay-line registers that synthesis renamed and merged (`equiv`
+and the gate-level bench passed), and the project's clock report failed on
+both, with `clk` insertion at SS 350.6 ps on the base and 351.3 ps on the
+ECO revision against the limit of 350 ps. Every other check passed. The
+base's pins are where release 1.1 put them, but the ECO stage places the
+event link pins by the layout, so 127 of the 130 stand elsewhere along the
+east edge (`views/eco/seg_top.lef`).
+
+Two changes answer those failures. The clock tree no longer has the tree
+builder's root buffer in series below each tap buffer (commit 4a9af4a); a
+routed trial of that reached 347.2 ps (Run 13 record, The clock insertion
+miss). Sign-off's configurations list the two delay lines and two write
+data buses that the `rtl` check could not partner under `[[retimed]]`
+(commit 92f0f21), with which the check passes 6 of 6 on the synthesis
+netlist and fails on a copy with one delay-line register inverted
+(Budgerigar-SEG verification, RTL against the final netlist). Run 14, a
+clean `make signoff` with both changes on a slower machine, routed the base
+revision with 0 violations, and the project's clock report on its routed
+repair database reads `clk` insertion at SS of 347.2 ps. It was stopped
+before the base's final stage ended, so neither revision was signed off and
+the `rtl` entry has not met a final layout (Run 14 record). A third change,
+each clock gate copy made an ICGx5 that drives its tree without the
+builder's root buffer (commit 8ea4956), has been judged at global route
+only.
 
 Release 1.1 (commit f8a442f, run 12) is the last signed-off release and has
 the link reset fault. Release 1.0.1 (commit 10aec7a, run 09) was signed off
@@ -107,7 +120,7 @@ parasitics; insertion delays come from the project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL on `rtl` alone, a `tool:` item (PASS) | FAIL on `rtl` alone, a `tool:` item (PASS) |
+| sign-off | SIGNOFF PASS | FAIL on `rtl` alone, before its delay-line entry (PASS) | FAIL on `rtl` alone, before its delay-line entry (PASS) |
 | core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +50.6 ps (+22.7); TT +324.1, FF +392.6 | +50.6 ps (+22.7); TT +187.6, FF +252.5 |
 | hold at FF | >= 0 | +2.5 ps (+0.7); SS +20.7, TT +12.5 | +2.5 ps (+0.7); SS +20.7, TT +12.5 |
 | scan shift at 100 MHz | setup and hold >= 0, every register | 15,090 of 15,090 register clock pins timed; setup +543.1 / +674.4 / +745.4 ps, hold +20.7 / +12.5 / +2.5 ps at SS / TT / FF | 15,090 of 15,090 timed; setup +543.2 / +674.6 / +744.1 ps, hold +20.7 / +12.5 / +2.5 ps |
@@ -148,11 +161,14 @@ Each run's record in `runs/` names its commit.
   the final netlist).
 - `clk` insertion delay at SS is 350.6 ps on the base and 351.3 ps on the
   ECO revision of run 13, over the limit of 350 ps, set by the egress
-  corner's tap under two BUFx16f in series (Run 13 record).
-- Sign-off's `rtl` check fails on run 13's layouts on registers that
-  synthesis merged, and no check of the project's own stands in for it; the
-  final netlist's function rests on `equiv` against the synthesis netlist and
-  on the bench run on both netlists (Run 13 record).
+  corner's tap under two BUFx16f in series (Run 13 record). Run 14's base
+  without those roots reads 347.2 ps before its final stage, 2.8 ps inside
+  the limit and over the aim of 340 ps (Run 14 record).
+- Sign-off's `rtl` check proves the registers of the event builder's
+  deviation line, the rescale's level line and the two word-3 write data
+  buses only through its random runs (`[[retimed]]`); a fault inverted into
+  one of them is seen, but not named (Budgerigar-SEG verification, Known
+  weaknesses).
 - Hold at FF is +2.5 ps on both revisions, on a scan hop between two spare
   flops, which the routed repair leaves alone (Run 13 record).
 - No simulation has a first synchroniser stage that resolves a reset's fall
@@ -208,8 +224,10 @@ This is what `.ci/run` calls after installing its packages. It runs the model's
 unit tests, `signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants`,
 the four-state check, the flow through global placement with the floorplan
 and scan check, and `signoff run --early` on the placed database. It took
-27 minutes on a clean clone of commit 96a338b on this machine, over the aim
-of 20 minutes (global placement alone took 581 s).
+41 minutes on a clean clone of commit 92f0f21 on this machine (15 cores at
+2.0 GHz) beside a layout run of eight threads, and 27 minutes for commit
+96a338b on the faster machine before it; both are over the aim of 20
+minutes.
 
 `make place` runs the flow to detailed placement and `make final` on to the
 base revision's GDS; `make eco` builds the ECO revision on it
@@ -243,8 +261,8 @@ and scan check against each revision's pin sides (with `floorplan-test`, in
 which the ECO layout fails against the base's), the scan
 enable's connections (with a test that breaks them, on the base) and the SLVT
 share; on the base also the four-state check and `rtl-hold-test`, in which
-sign-off's `rtl` check, with the scan inputs held, must fail on two faulted
-copies of the final layout. `RECORD=--record` writes each
+sign-off's `rtl` check, with the scan inputs held and the delay lines
+listed, must fail on three faulted copies of the final layout. `RECORD=--record` writes each
 run's figures to `runs/signoff.csv`, and `RELEASE=--release` applies the
 release bars. The ECO branches' output goes to
 `build/seg/logs/signoff_eco_layout.log` and `signoff_eco_checks.log` and is
@@ -261,7 +279,8 @@ minutes, 25.1 GB), and the three sign-off phases 90 minutes: the ECO stage
 views and own checks (27 minutes), and the ECO's sign-off 18 minutes on
 fourteen cores (29.5 GB). The whole run took 3 h 14 min, and the sign-off
 recipe's whole process tree held at most 31.1 GB (Run 13 record, which lists
-every step).
+every step). On the machine of run 14 (15 cores at 2.0 GHz) detailed routing
+alone took 3 h 19 min (Run 14 record).
 The memory figures are samples taken once a second of the resident sizes
 summed over a step's processes: a peak shorter than a second can be missed,
 and pages that processes share are counted once for each. Each stage runs in
