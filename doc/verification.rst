@@ -415,7 +415,9 @@ inputs behind them read as differing. The configurations of ``seg`` and
 ``seg_eco`` therefore list those two lines and two buses under
 ``[[retimed]]``, so that what they feed rests on the check's random runs. On
 the synthesis netlist of the same RTL, the check then passed 6 of 6 (397 s),
-against the 667 differing registers without the entry.
+against the 667 differing registers without the entry, and so it did on run
+14's routed base before its last two hold buffers (378 s); no final layout
+has been checked with it.
 
 ``rtl-hold-test`` makes a third faulted copy for this entry: an inverter
 before the D pin of a register of the deviation line. No proof names a

@@ -6,10 +6,11 @@ into an empty build folder, on a newly installed machine of 15 cores at
 2.0 GHz with 48 GB, started at 18:56 UTC on 27 December 2026. While the
 flow ran, the checkout moved to 92f0f21, which changes only the sign-off
 configurations, ``rtl-hold-test`` and ``signoff/pending``; no input of a
-layout stage changed. The detailed route took 3 h 19 min, and at 23:55 the
-recipe was stopped while ``route_buffer`` routed its two hold buffers, so
-that the records could be written: the final stage, the GDS and the three
-sign-off phases did not run, and no verdict was made.
+layout stage changed. The detailed route took 3 h 19 min, and at 00:02 on
+28 December the recipe was stopped after 56 minutes of ``route_buffer``,
+whose incremental route of two hold buffers had not ended, so that the
+records could be written: the final stage, the GDS and the three sign-off
+phases did not run, and no verdict was made.
 
 Commit 4a9af4a removes the tree builder's root buffer below each tap
 buffer, so that the tap buffer drives the builder's first level itself
@@ -20,10 +21,12 @@ faulted copy with one delay-line register inverted to ``rtl-hold-test``
 (Budgerigar-SEG verification, RTL against the final netlist).
 
 Other work shared the machine: sign-off's ``rtl`` check on a synthesis
-netlist of the same RTL, three times (18:56 to 19:34, eight threads), the CI check
-of 92f0f21 (19:35 to 20:16), the clock gate trial below (22:26 to 22:50,
-four threads, with two clock estimates of two threads) and the CI check of
-8ea4956 (from 22:51).
+netlist of the same RTL, three times (18:56 to 19:34, eight threads), the CI
+check of 92f0f21 (19:35 to 20:16), the clock gate trial below (22:26 to
+22:50, four threads, with two clock estimates of two threads), the CI check
+of 8ea4956 (22:51 to 23:27), and beside ``route_buffer`` the clock report,
+the pictures and the ``rtl`` check on ``route_repair.odb`` (23:44 to
+00:01).
 
 .. image:: images/14-routed-signals.png
    :width: 240
@@ -51,7 +54,7 @@ placement, stitch, tree   489 s     2.0 GB    63 of 63 tap buffers without the b
 global route              490 s     2.8 GB    0 overflow; setup +24.7 ps, hold +9.1 ps
 detailed route            11,953 s  25.3 GB   0 violations (19,370 after the first pass)
 routed repair             177 s     2.1 GB    1 swap; setup +51.7 ps, hold -0.9 ps
-routed buffering          stopped   17.2 GB   2 hold buffers, 4 nets to route
+routed buffering          3,350 s   17.2 GB   stopped; 2 hold buffers, 4 nets to route
 ========================  ========  ========  ============================================
 
 This machine is slower than run 13's: synthesis took 360 s against 213 s,
@@ -107,7 +110,13 @@ configuration that points ``files.odb`` at ``synth.odb`` and holds
   6 items passed, 470 s``, with 516 of 16,178 registers and 96 of 1,169
   SRAM inputs differing.
 
-No final layout has been checked with the entry.
+On this run's ``route_repair.odb``, the routed layout before its two hold
+buffers and fill, the committed configuration (``signoff run
+signoff/seg.toml --only rtl -D layout=route_repair``, at 92f0f21) gave
+``PASS rtl 6 of 6 items passed, 378 s``, with ``scan_en`` and every
+``SDFHx1_ASAP7_75t_L/SI`` held at 0. No final layout has been checked with
+the entry, and ``rtl-hold-test`` has not run on a layout of this RTL with
+its third faulted copy.
 
 Clock gate trial
 ----------------
@@ -136,8 +145,9 @@ Not done
 * The base's final stage and GDS, the ECO revision, the hand-off views, the
   own checks and both sign-off runs; so no verdict, and release 1.1.1 is not
   signed off.
-* The ``rtl`` check with the ``[[retimed]]`` entry on a final layout, and
-  ``rtl-hold-test``'s third faulted copy on a final layout.
+* The ``rtl`` check with the ``[[retimed]]`` entry on a final layout (it
+  passed on ``route_repair.odb``), and ``rtl-hold-test``'s three faulted
+  copies on a layout of this RTL.
 * The clock gate change of 8ea4956 beyond global route.
 * Pictures of the final layout and of the ECO revision; those committed
   are of ``route_repair.odb``.

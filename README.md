@@ -49,9 +49,10 @@ netlist and fails on a copy with one delay-line register inverted
 (Budgerigar-SEG verification, RTL against the final netlist). Run 14, a
 clean `make signoff` with both changes on a slower machine, routed the base
 revision with 0 violations, and the project's clock report on its routed
-repair database reads `clk` insertion at SS of 347.2 ps. It was stopped
-before the base's final stage ended, so neither revision was signed off and
-the `rtl` entry has not met a final layout (Run 14 record). A third change,
+repair database reads `clk` insertion at SS of 347.2 ps; on that database
+the `rtl` check with the entry passed 6 of 6. The run was stopped before
+the base's final stage ended, so neither revision was signed off (Run 14
+record). A third change,
 each clock gate copy made an ICGx5 that drives its tree without the
 builder's root buffer (commit 8ea4956), has been judged at global route
 only.
