@@ -52,10 +52,9 @@ revision with 0 violations, and the project's clock report on its routed
 repair database reads `clk` insertion at SS of 347.2 ps; on that database
 the `rtl` check with the entry passed 6 of 6. The run was stopped before
 the base's final stage ended, so neither revision was signed off (Run 14
-record). A third change,
-each clock gate copy made an ICGx5 that drives its tree without the
-builder's root buffer (commit 8ea4956), has been judged at global route
-only.
+record). A third change, each clock gate copy made an ICGx5 that drives its
+tree without the builder's root buffer (commit 8ea4956), has been judged at
+global route only.
 
 Release 1.1 (commit f8a442f, run 12) is the last signed-off release and has
 the link reset fault. Release 1.0.1 (commit 10aec7a, run 09) was signed off
