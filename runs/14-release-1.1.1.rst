@@ -41,7 +41,8 @@ How far it ran
 --------------
 
 Wall time and peak resident memory of each step's process tree, sampled once
-a second (``build/seg/reports/memory.tsv``):
+a second (``build/seg/reports/memory.tsv``); the stopped step wrote no line,
+so its row has the time to the stop and one reading of its size:
 
 ========================  ========  ========  ============================================
 step                      wall      peak      note
@@ -54,7 +55,7 @@ placement, stitch, tree   489 s     2.0 GB    63 of 63 tap buffers without the b
 global route              490 s     2.8 GB    0 overflow; setup +24.7 ps, hold +9.1 ps
 detailed route            11,953 s  25.3 GB   0 violations (19,370 after the first pass)
 routed repair             177 s     2.1 GB    1 swap; setup +51.7 ps, hold -0.9 ps
-routed buffering          3,350 s   17.2 GB   stopped; 2 hold buffers, 4 nets to route
+routed buffering          3,350 s   --        stopped; 2 hold buffers, 4 nets; 17.2 GB at 23:21
 ========================  ========  ========  ============================================
 
 This machine is slower than run 13's: synthesis took 360 s against 213 s,
