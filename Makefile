@@ -107,8 +107,10 @@ $(BUILD)/reports/place_cells.png: $(BUILD)/place.odb FORCE
 	  SEG_INPUT=$< SEG_IMAGE=$(CURDIR)/$(BUILD)/reports/place QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/images.tcl)
 
-# Stages after placement: both corners, eight threads. Own checks on a final layout take four.
+# Stages after placement: both corners, eight threads. Own checks on a final layout take four. The base's
+# detailed route and routed buffering run alone and take fourteen: detailed route is most of a clean run.
 BACKEND_CORES := 8
+ROUTE_CORES := 14
 CHECK_CORES := 4
 # The kit has a second, later FF view of the RVT SIMPLE cells, and the fast corner takes the one of the slow view's date.
 export SEG_FAST_LIBS := $(sort $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2*))) $(MACRO_LIBS)
@@ -139,7 +141,8 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb FORCE
 	$(call backend_stage,global_route,$(CONSTRAINTS))
 
 $(BUILD)/route.odb: $(BUILD)/global_route.odb FORCE
-	$(call backend_stage,route,$(CONSTRAINTS))
+	$(call stage,route,$< flow/route.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(CONSTRAINTS),\
+	  SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD) openroad -threads $(ROUTE_CORES) -no_init -exit flow/route.tcl)
 
 # The swaps are found on extracted parasitics and applied in a second session to the database as routed
 $(BUILD)/route_repair.odb: $(BUILD)/route.odb FORCE
@@ -153,7 +156,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route.odb FORCE
 $(BUILD)/route_buffer.odb: $(BUILD)/route_repair.odb FORCE
 	$(call stage,route_buffer,$< $(BUILD)/route_repair.spef flow/route_buffer.tcl flow/incremental_route.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(CONSTRAINTS),\
 	  SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD) SEG_SPEF=$(BUILD)/route_repair.spef \
-	  openroad -threads $(BACKEND_CORES) -no_init -exit flow/route_buffer.tcl)
+	  openroad -threads $(ROUTE_CORES) -no_init -exit flow/route_buffer.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/route_buffer.odb FORCE
 	$(call backend_stage,finish,$(CONSTRAINTS))
