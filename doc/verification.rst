@@ -416,14 +416,16 @@ inputs behind them read as differing. The configurations of ``seg`` and
 ``[[retimed]]``, so that what they feed rests on the check's random runs. On
 the synthesis netlist of the same RTL, the check then passed 6 of 6 (397 s),
 against the 667 differing registers without the entry, and so it did on run
-14's routed base before its last two hold buffers (378 s); no final layout
-has been checked with it.
+14's routed base before its last two hold buffers (378 s), and on run 15's
+final base layout, in its sign-off (1,419 s; Run 15 record).
 
 ``rtl-hold-test`` makes a third faulted copy for this entry: an inverter
 before the D pin of a register of the deviation line. No proof names a
 listed register, so this copy must fail the registers or the macros item.
 On the synthesis netlist it failed both (516 registers and 96 SRAM inputs
-differing, 470 s).
+differing, 470 s). On run 15's final base layout the three copies failed the
+registers item, on 515, 515 and 516 registers; the first two name the
+faulted register, the third ``u_context.bank_data[0][108]``.
 
 Continuous integration
 ----------------------

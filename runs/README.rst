@@ -23,6 +23,7 @@ run  commit   stage      LONG_WINDOW  WNS     TNS    hold   overflow  DRC       
 12   f8a442f  sign-off   5            +22.7   0      +0.7   0         0, 0 (+)   11,733 um2
 13   24edcf5  sign-off   5            +50.6   0      +2.5   0         0, 0 (+)   11,705 um2
 14   92f0f21  routed     5            +51.7   0      -0.9   0         0          --
+15   e814c24  sign-off   5            +56.9   0      +0.2   0         0, 0 (+)   11,622 um2
 ===  =======  =========  ===========  ======  =====  =====  ========  =========  =============
 
 TNS is in ns. The early row of run 02 was made before the ``scan_en`` budget
@@ -57,8 +58,13 @@ whose tree has no builder's root buffer below the tap buffers, continued at
 92f0f21, whose ``rtl`` check lists the merged delay lines; it was stopped
 in the base's routed buffering step, and its figures are the routed repair
 stage's own, on its extraction, before two hold buffers (Run 14 record).
-``signoff.csv`` holds the figures of both revisions (``seg`` and
-``seg_eco``) that run 13 wrote with ``signoff run --record``. Those of
+Run 15 is a clean build of the base revision from e814c24, which adds 8ea4956's
+clock gate copies without the builder's root buffer; the base's views, own
+checks and sign-off ran by their own targets and it signed off, while the
+ECO revision was not laid out, so it is not a release (Run 15 record).
+``signoff.csv`` holds the base's figures (``seg``) that run 15 wrote with
+``signoff run --record``, and the ECO revision's (``seg_eco``) that run 13
+wrote. Those of
 release 1.1 (runs 11 and 12) are in the file at commit a3a1ef1, and run 09's,
 of release 1.0.1, at commit 8288abd.
 

@@ -1,18 +1,18 @@
 name,figure,value
 seg,bench_burst_cycles,68
-seg,cell_area_um2,11705.2
+seg,cell_area_um2,11621.5
 seg,core_area_um2,112574
 seg,die_area_um2,115668
 seg,excepted_endpoints,92
 seg,exceptions,6
-seg,hold_slack_ns,0.002533
+seg,hold_slack_ns,0.000185
 seg,max_delays_ns,1.111
 seg,period_ns,1.111
-seg,power_mw,116.478
-seg,setup_slack_ns,0.050608
+seg,power_mw,115.965
+seg,setup_slack_ns,0.056913
 seg,synth_cells,65807
 seg,timed_endpoints,61964
-seg,wire_length_um,470256
+seg,wire_length_um,469431
 seg_eco,bench_burst_cycles,68
 seg_eco,cell_area_um2,11705.2
 seg_eco,core_area_um2,112574

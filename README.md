@@ -16,45 +16,40 @@ the north half of the east edge, their budgets tighten to 555 ps, and only
 buffers, sizes and placement change on the event link's paths, with the clock
 trees, macros and every other pin as they were.
 
-<img src="runs/images/13-readme.png" width="160" alt="base revision, routed layout of run 13, signal wires">
+<img src="runs/images/15-readme.png" width="160" alt="base revision, routed layout of run 15, signal wires">
 <img src="runs/images/13-eco-readme.png" width="160" alt="ECO revision, routed layout of run 13, signal wires">
 
-Base revision (left) and ECO revision (right) of run 13: signal wiring of the
-routed layouts; the ECO's event link pins stand at the top of the east edge.
+Base revision of run 15 (left) and ECO revision of run 13 (right): signal
+wiring of the routed layouts; the ECO's event link pins stand at the top of
+the east edge.
 
-**Status: release 1.1.1 is laid out and not signed off.** Release 1.1.1 is
+**Status: release 1.1.1's base revision is signed off; its ECO revision is
+not yet laid out, so the release is not signed off.** Release 1.1.1 is
 release 1.1 with one RTL fix: a packet whose last beat the block took after a
 reset pin fell was still carried out when it ended at the first two link
 edges after the fall, so a sender that sent it again, as the interface asks,
 had it carried out twice (interface, Resets; specification, Clocks, resets
 and modes). The ingress now holds each commit for two link cycles and moves
-its pointers back on a parser reset. Both revisions were laid out again from
-the fixed RTL in run 13, from a clean checkout of commit 24edcf5 (Run 13
-record). Both revisions failed sign-off on `rtl` alone, which found no
-partner for delay-line registers that synthesis renamed and merged (`equiv`
-and the gate-level bench passed), and the project's clock report failed on
-both, with `clk` insertion at SS 350.6 ps on the base and 351.3 ps on the
-ECO revision against the limit of 350 ps. Every other check passed. The
-base's pins are where release 1.1 put them, but the ECO stage places the
-event link pins by the layout, so 127 of the 130 stand elsewhere along the
-east edge (`views/eco/seg_top.lef`).
+its pointers back on a parser reset (commit 24edcf5).
 
-Two changes answer those failures. The clock tree no longer has the tree
-builder's root buffer in series below each tap buffer (commit 4a9af4a); a
-routed trial of that reached 347.2 ps (Run 13 record, The clock insertion
-miss). Sign-off's configurations list the two delay lines and two write
-data buses that the `rtl` check could not partner under `[[retimed]]`
-(commit 92f0f21), with which the check passes 6 of 6 on the synthesis
-netlist and fails on a copy with one delay-line register inverted
-(Budgerigar-SEG verification, RTL against the final netlist). Run 14, a
-clean `make signoff` with both changes on a slower machine, routed the base
-revision with 0 violations, and the project's clock report on its routed
-repair database reads `clk` insertion at SS of 347.2 ps; on that database
-the `rtl` check with the entry passed 6 of 6. The run was stopped before
-the base's final stage ended, so neither revision was signed off (Run 14
-record). A third change, each clock gate copy made an ICGx5 that drives its
-tree without the builder's root buffer (commit 8ea4956), has been judged at
-global route only.
+Run 13 laid out both revisions of that RTL, and both failed sign-off on
+`rtl`, which found no partner for delay-line registers that synthesis
+renamed and merged, and the project's clock report, with `clk` insertion at
+SS of 350.6 ps (base) and 351.3 ps (ECO) against 350 ps (Run 13 record).
+Three changes answer those failures: the clock tree's tap buffers (commit
+4a9af4a) and clock gate copies (commit 8ea4956) drive their trees without
+the tree builder's root buffer, and sign-off's configurations list the two
+delay lines and two write data buses under `[[retimed]]` (commit 92f0f21;
+Budgerigar-SEG verification, RTL against the final netlist). Run 14 was
+stopped before its final stage (Run 14 record).
+
+Run 15, a clean build of the base revision from commit e814c24, signed off:
+`SIGNOFF PASS seg`, with `rtl` passing 6 of 6 on the final layout and
+failing as it must on three faulted copies, every own check passing, and
+`clk` insertion at SS of 341.1 ps (Run 15 record). Its views are the
+committed base views. The ECO revision of this tree, its views, own checks
+and sign-off, and the release bars have not run, so the ECO views in
+`views/eco` are still run 13's.
 
 Release 1.1 (commit f8a442f, run 12) is the last signed-off release and has
 the link reset fault. Release 1.0.1 (commit 10aec7a, run 09) was signed off
@@ -113,28 +108,29 @@ CI runs coverage.
 
 ## Targets
 
-Figures of both revisions are run 13's, of release 1.1.1 (commit 24edcf5,
-not signed off); run 12's, of the signed-off release 1.1, follow each in
-brackets where they differ. Sign-off's figures are at 5% OCV on extracted
+Figures of the base revision are run 15's, of release 1.1.1's base (commit
+e814c24, signed off); those of the ECO revision are run 13's, of the same RTL
+before the tree changes (commit 24edcf5, not signed off). Run 12's, of the
+signed-off release 1.1, follow each in brackets where they differ. Sign-off's figures are at 5% OCV on extracted
 parasitics; insertion delays come from the project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL on `rtl` alone, before its delay-line entry (PASS) | FAIL on `rtl` alone, before its delay-line entry (PASS) |
-| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +50.6 ps (+22.7); TT +324.1, FF +392.6 | +50.6 ps (+22.7); TT +187.6, FF +252.5 |
-| hold at FF | >= 0 | +2.5 ps (+0.7); SS +20.7, TT +12.5 | +2.5 ps (+0.7); SS +20.7, TT +12.5 |
-| scan shift at 100 MHz | setup and hold >= 0, every register | 15,090 of 15,090 register clock pins timed; setup +543.1 / +674.4 / +745.4 ps, hold +20.7 / +12.5 / +2.5 ps at SS / TT / FF | 15,090 of 15,090 timed; setup +543.2 / +674.6 / +744.1 ps, hold +20.7 / +12.5 / +2.5 ps |
-| event link budgets | base 444 ps, ECO 555 ps | output setup +408.2 ps at SS (+412.3) | output setup +225.7 ps at SS (+235.1); the ECO stage's own: setup +74.5 / +265.3 ps, hold +132.5 / +50.2 ps at SS / FF |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | FAIL on `rtl` alone, before its delay-line entry |
+| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +56.9 ps (+22.7); TT +336.3, FF +395.7 | +50.6 ps (+22.7); TT +187.6, FF +252.5 |
+| hold at FF | >= 0 | +0.2 ps (+0.7); SS +21.4, TT +13.1 | +2.5 ps (+0.7); SS +20.7, TT +12.5 |
+| scan shift at 100 MHz | setup and hold >= 0, every register | 15,090 of 15,090 register clock pins timed; setup +548.5 / +678.4 / +747.1 ps, hold +21.4 / +13.1 / +0.2 ps at SS / TT / FF | 15,090 of 15,090 timed; setup +543.2 / +674.6 / +744.1 ps, hold +20.7 / +12.5 / +2.5 ps |
+| event link budgets | base 444 ps, ECO 555 ps | output setup +415.9 ps at SS (+412.3) | output setup +225.7 ps at SS (+235.1); the ECO stage's own: setup +74.5 / +265.3 ps, hold +132.5 / +50.2 ps at SS / FF |
 | ECO change | at most 3% of the base's cells | -- | 131 cells (1 resized, 130 moved), 0.177% by sign-off (140, 0.189%); no spare cell among them; 260 nets rerouted, every clock net's wiring as in the base |
 | spare cells | clusters within 30 um of every row point (Spare cells) | 148 clusters, 2,664 cells; largest distance 27.0 um | the base's, unchanged and unused |
 | throughput | <= 68 cycles a burst | 68 | 68 |
-| cells | about 50,000, corrected to 66,000 (limit 100,000) | 65,807 synthesised (66,019), 76,551 placed (76,758) | 76,551 placed (76,766) |
+| cells | about 50,000, corrected to 66,000 (limit 100,000) | 65,807 synthesised (66,019), 75,682 standard cells without taps, fillers and decaps | 76,551 placed (76,766) |
 | macros | 17 | 17 | 17 |
-| starting utilisation | 52% | 52.0% (54.5% with the tree, repair and spares) | 54.5% |
+| starting utilisation | 52% | 52.0% | 54.5% with the tree, repair and spares |
 | outline | about twice as tall as wide, die area <= 116,000 um2 | 237.2 x 474.7 um core, 115,668 um2 die | the base's |
-| SLVT share | <= 35% of cells | 7.8% (LVT 28.2%, RVT 64.0%) | 7.8% |
-| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | **clk 350.6 ps at SS** (340.9; mean 314.7), 260.2 ps at FF; link_clk 179.8 / 119.6 ps | **clk 351.3 ps at SS** (340.9; mean 314.7), 260.7 ps at FF; link_clk 179.8 / 119.6 ps |
-| static IR drop | <= 2% per rail | VDD 1.67%, VSS 1.04% (1.73%, 0.95%) | VDD 1.67%, VSS 1.04% |
+| SLVT share | <= 35% of cells | 7.8% (LVT 28.5%, RVT 63.7%) | 7.8% |
+| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | clk 341.1 ps at SS (340.9; mean 303.6), 257.5 ps at FF; link_clk 184.4 / 121.7 ps | **clk 351.3 ps at SS** (340.9; mean 314.7), 260.7 ps at FF; link_clk 179.8 / 119.6 ps |
+| static IR drop | <= 2% per rail | VDD 1.77%, VSS 1.11% (1.73%, 0.95%) | VDD 1.67%, VSS 1.04% |
 | routing | clean | 0 router violations | 0 router violations |
 | LVS (trace of the GDS) | clean | passed | passed |
 | DRC (kit deck) | no class beyond a stock block's | none, on the windows that sign-off samples | none |
@@ -159,18 +155,19 @@ Each run's record in `runs/` names its commit.
   acts only through a scan input in functional mode is outside it; the scan
   shift simulation covers the chains (Budgerigar-SEG verification, RTL against
   the final netlist).
-- `clk` insertion delay at SS is 350.6 ps on the base and 351.3 ps on the
-  ECO revision of run 13, over the limit of 350 ps, set by the egress
-  corner's tap under two BUFx16f in series (Run 13 record). Run 14's base
-  without those roots reads 347.2 ps before its final stage, 2.8 ps inside
-  the limit and over the aim of 340 ps (Run 14 record).
+- `clk` insertion delay at SS is 341.1 ps on run 15's base, inside the limit
+  of 350 ps and 1.1 ps over the aim of 340 ps; its latest register was not
+  traced. The last ECO revision, run 13's, read 351.3 ps with the tree
+  before its changes (Run 13 and Run 15 records).
 - Sign-off's `rtl` check proves the registers of the event builder's
   deviation line, the rescale's level line and the two word-3 write data
   buses only through its random runs (`[[retimed]]`); a fault inverted into
   one of them is seen, but not named (Budgerigar-SEG verification, Known
   weaknesses).
-- Hold at FF is +2.5 ps on both revisions, on a scan hop between two spare
-  flops, which the routed repair leaves alone (Run 13 record).
+- Hold at FF is +0.2 ps on run 15's base (+2.5 ps on run 13's ECO
+  revision), on a scan hop between two spare flops (`spare_c033` to
+  `spare_c034`), which the routed repair leaves alone at that margin (Run 15
+  record).
 - No simulation has a first synchroniser stage that resolves a reset's fall
   late; that case rests on reasoning (Budgerigar-SEG verification, Known
   weaknesses).
@@ -279,8 +276,11 @@ minutes, 25.1 GB), and the three sign-off phases 90 minutes: the ECO stage
 views and own checks (27 minutes), and the ECO's sign-off 18 minutes on
 fourteen cores (29.5 GB). The whole run took 3 h 14 min, and the sign-off
 recipe's whole process tree held at most 31.1 GB (Run 13 record, which lists
-every step). On the machine of run 14 (15 cores at 2.0 GHz) detailed routing
-alone took 3 h 19 min (Run 14 record).
+every step). On the machine of runs 14 and 15 (15 cores at 2.0 GHz) detailed
+routing took 3 h 19 min on eight threads (Run 14 record) and 1 h 54 min on
+the fourteen that it now takes (27.1 GB); run 15's base took 2 h 57 min to
+its GDS, and its views, own checks and sign-off another 62 minutes side by
+side, the sign-off 42 minutes on ten cores (28.0 GB) (Run 15 record).
 The memory figures are samples taken once a second of the resident sizes
 summed over a step's processes: a peak shorter than a second can be missed,
 and pages that processes share are counted once for each. Each stage runs in
