@@ -109,8 +109,10 @@ $(BUILD)/reports/place_cells.png: $(BUILD)/place.odb FORCE
 
 # Stages after placement: both corners, eight threads. Own checks on a final layout take four. The base's
 # detailed route and routed buffering run alone and take fourteen: detailed route is most of a clean run.
+# The ECO stage's route takes eleven, since the base's views and own checks (four) run beside it.
 BACKEND_CORES := 8
 ROUTE_CORES := 14
+ECO_CORES := 11
 CHECK_CORES := 4
 # The kit has a second, later FF view of the RVT SIMPLE cells, and the fast corner takes the one of the slow view's date.
 export SEG_FAST_LIBS := $(sort $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2*))) $(MACRO_LIBS)
@@ -264,7 +266,7 @@ eco: $(BUILD)/eco_final.gds
 $(BUILD)/eco.odb: $(BUILD)/final.odb FORCE
 	$(call stage,eco,$< flow/eco.tcl flow/eco_pins.tcl flow/incremental_route.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(ECO_CONSTRAINTS),\
 	  mkdir -p $(BUILD)/eco/reports \
-	  && SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD)/eco openroad -threads $(BACKEND_CORES) -no_init -exit flow/eco.tcl)
+	  && SEG_INPUT=$< SEG_OUTPUT=$@ SEG_BUILD=$(BUILD)/eco openroad -threads $(ECO_CORES) -no_init -exit flow/eco.tcl)
 
 $(BUILD)/eco_final.odb: $(BUILD)/eco.odb FORCE
 	$(call stage,eco_finish,$< flow/finish.tcl flow/corners.tcl flow/setup.tcl flow/settings.tcl $(ECO_CONSTRAINTS),\
