@@ -149,7 +149,9 @@ if {$hold < 0} {
 }
 if {$setup < 5} {
   repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap
+  # No buffer is removed: the stage stops on a removed cell, and the resizer's buffer removal crashed (signal 11
+  # in its slew estimate) on the event link paths of the run 15 base.
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   estimate_parasitics -placement
   event_slack after_repair
 }
