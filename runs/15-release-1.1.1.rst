@@ -15,9 +15,12 @@ day; the base's sign-off was put first:
   this run had just built and this run's pictures, and changes no input of
   any stage or check; then ``signoff run signoff/seg.toml -j 10 --record``,
   beside the own checks, ended at 05:16 with ``SIGNOFF PASS seg``;
-* at 05:16 ``make eco`` started the ECO revision's layout on eight threads;
-  it had not ended when these records were written, and nothing of the ECO
-  revision is reported here.
+* at 05:16 ``make eco`` started the ECO revision's layout on eight threads,
+  and at 05:18 it was started again at 541dc93, which gives the ECO stage
+  eleven threads; the ECO stage then stopped at 05:20 on a crash of the
+  resizer (below), and at 05:44 it was started again at 158591c. It was
+  routing when these records were written, and nothing of the ECO revision
+  is reported here.
 
 Commit e814c24 is the design of 8ea4956 (each clock gate copy an ICGx5
 that drives its tree without the builder's root buffer, judged at global
@@ -160,11 +163,27 @@ of the 148 clusters (``spare_c009``, ``spare_c019``) have no functional cell
 within 30 um; the clusters by their nearest functional cell within 5, 10, 20
 and 30 um are 105, 22, 16 and 3 (107, 20, 16 and 3 in run 13).
 
+The ECO stage's crash
+---------------------
+
+On this base the ECO stage's timing of the event link paths, at placement
+estimates, read setup at SS -114.9 ps with 104 failing endpoints before
+repair (the event link's pins moved to the east edge). The resizer's
+``repair_timing`` then died with signal 11 in its first move, a buffer
+removal (``UnbufferMove``, in its slew estimate after removal), on
+``u_egress.credit_return``. The stage stops on any removed cell anyway, so
+commit 158591c gives ``repair_timing`` ``-skip_buffer_removal``. With it
+the repair ended: 3 cells resized and 129 moved before legalisation, and
+setup at SS -19.5 ps with one failing endpoint, still at placement
+estimates, ahead of the incremental route. Whether the routed ECO revision
+meets its budgets is not known yet.
+
 Not done
 --------
 
 * The ECO revision: its layout, views, own checks and sign-off. Its ECO
-  stage was running when these records were written.
+  stage was routing when these records were written, with one event link
+  endpoint at -19.5 ps at placement estimates after repair.
 * The release bars, and so the release of 1.1.1.
 * ``make signoff`` itself: the base's steps ran by their own targets, in the
   order above, not in the recipe's three phases.
