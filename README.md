@@ -47,9 +47,10 @@ Run 15, a clean build of the base revision from commit e814c24, signed off:
 `SIGNOFF PASS seg`, with `rtl` passing 6 of 6 on the final layout and
 failing as it must on three faulted copies, every own check passing, and
 `clk` insertion at SS of 341.1 ps (Run 15 record). Its views are the
-committed base views. The ECO revision of this tree, its views, own checks
-and sign-off, and the release bars have not run, so the ECO views in
-`views/eco` are still run 13's.
+committed base views. The ECO revision of this tree has not been laid out
+to its end: its stage's resizer crashed once on this base (mended by commit
+158591c), and its views, own checks and sign-off and the release bars have
+not run, so the ECO views in `views/eco` are still run 13's.
 
 Release 1.1 (commit f8a442f, run 12) is the last signed-off release and has
 the link reset fault. Release 1.0.1 (commit 10aec7a, run 09) was signed off
