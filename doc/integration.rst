@@ -63,14 +63,16 @@ limit at the north-west channel's registers. With the plan's trunk and spines
 up to 191.4 ps on ``link_clk`` at SS and 129.6 ps at FF. The ECO revision
 keeps the tree, and read 266.1 to 349.8 ps on ``clk`` at SS (mean 309.6 ps)
 and 187.8 to 261.2 ps at FF, with ``link_clk`` unchanged (ECO run 02). The
-layouts of release 1.1.1 (run 13) read 272.1 to 350.6 ps on ``clk`` at SS
+first layouts of release 1.1.1's RTL (run 13) read 272.1 to 350.6 ps on ``clk`` at SS
 (mean 314.7 ps) and 191.3 to 260.2 ps at FF on the base, 351.3 and 260.7 ps
 at most on the ECO revision, and up to 179.8 ps on ``link_clk`` at SS and
 119.6 ps at FF on both. Run 15's base, whose tap buffers and clock gate
 copies drive their trees without the tree builder's root buffer, reads
 210.9 to 341.1 ps on ``clk`` at SS (mean 303.6 ps) and 151.8 to 257.5 ps at
-FF, and up to 184.4 ps on ``link_clk`` at SS and 121.7 ps at FF. The parent
-should balance against the mean, since the port budgets count from it.
+FF, and up to 184.4 ps on ``link_clk`` at SS and 121.7 ps at FF; its ECO
+revision reads 210.9 to 341.4 ps on ``clk`` at SS (mean 303.6 ps) and 151.8
+to 257.5 ps at FF, with ``link_clk`` unchanged. The parent should balance
+against the mean, since the port budgets count from it.
 
 Resets
 ------
@@ -220,9 +222,9 @@ values. They are written per corner so that the parent reads each with
 ``read_spef -corner`` as it would for any other block. The LEF and the four
 Liberty files of each revision are also committed in ``views/REVISION``.
 Their first line names the generator, and sign-off compares them with the
-ones that ``make views`` has just built. The committed base views were
-written from run 15's layout, the ECO revision's from run 13's. Netlists, SPEF and GDS are
-never committed.
+ones that ``make views`` has just built. The committed base views and the
+ECO revision's were written from run 15's layouts. Netlists, SPEF and
+GDS are never committed.
 
 Each timing model is written in a session with only its own corner's
 libraries loaded, on the extracted parasitics, from the functional

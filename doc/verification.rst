@@ -416,8 +416,9 @@ inputs behind them read as differing. The configurations of ``seg`` and
 ``[[retimed]]``, so that what they feed rests on the check's random runs. On
 the synthesis netlist of the same RTL, the check then passed 6 of 6 (397 s),
 against the 667 differing registers without the entry, and so it did on run
-14's routed base before its last two hold buffers (378 s), and on run 15's
-final base layout, in its sign-off (1,419 s; Run 15 record).
+14's routed base before its last two hold buffers (378 s), and on both of
+run 15's final layouts, in their sign-off runs (1,419 s on the base, 1,373 s
+on the ECO revision; Run 15 record).
 
 ``rtl-hold-test`` makes a third faulted copy for this entry: an inverter
 before the D pin of a register of the deviation line. No proof names a

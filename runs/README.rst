@@ -59,12 +59,12 @@ whose tree has no builder's root buffer below the tap buffers, continued at
 in the base's routed buffering step, and its figures are the routed repair
 stage's own, on its extraction, before two hold buffers (Run 14 record).
 Run 15 is a clean build of the base revision from e814c24, which adds 8ea4956's
-clock gate copies without the builder's root buffer; the base's views, own
-checks and sign-off ran by their own targets and it signed off, while the
-ECO revision was not laid out, so it is not a release (Run 15 record).
-``signoff.csv`` holds the base's figures (``seg``) that run 15 wrote with
-``signoff run --record``, and the ECO revision's (``seg_eco``) that run 13
-wrote. Those of
+clock gate copies without the builder's root buffer, and of its ECO revision
+at bf398bf; each revision's views, own checks, sign-off and release bars ran
+by their own targets, both signed off and passed the release bars, and it is
+release 1.1.1 (Run 15 record). ``signoff.csv`` holds both revisions' figures
+(``seg`` and ``seg_eco``) that run 15 wrote with ``signoff run --record``.
+Those of
 release 1.1 (runs 11 and 12) are in the file at commit a3a1ef1, and run 09's,
 of release 1.0.1, at commit 8288abd.
 
@@ -86,11 +86,14 @@ run  commit   stage                        base        SS setup  FF hold    chan
 11   c9dbd02  routed, sign-off open        run 11      +117.7    +57.8      140
 12   f8a442f  routed, signed off (run 12)  run 12      +117.7    +57.8      140
 13   24edcf5  routed, sign-off failed      run 13      +74.5     +50.2      131
+15   bf398bf  routed, signed off (run 15)  run 15      +75.6     +63.4      133
 ===  =======  ===========================  ==========  ========  =========  =======
 
 Event link slacks are the worst of its 260 paths, the ECO stage's own timing:
 global route for run 01, extracted wires after the incremental route for runs
-02 and 08 to 13 (ECO run 01 and 02 records, Run 08 to Run 13 records).
+02, 08 to 13 and 15 (ECO run 01 and 02 records, Run 08 to Run 13 and Run 15
+records). Run 15's ECO stage ran twice; the first run was stopped in its
+route, and the row is the second's.
 
 RTL freeze: the RTL was frozen at commit 2435806, which runs 04 to 12 use.
 Run 13 uses the RTL of 24edcf5, which changes the ingress.

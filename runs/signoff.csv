@@ -14,20 +14,20 @@ seg,synth_cells,65807
 seg,timed_endpoints,61964
 seg,wire_length_um,469431
 seg_eco,bench_burst_cycles,68
-seg_eco,cell_area_um2,11705.2
+seg_eco,cell_area_um2,11621.6
 seg_eco,core_area_um2,112574
 seg_eco,die_area_um2,115668
-seg_eco,eco_cells_pct,0.177223
+seg_eco,eco_cells_pct,0.179929
 seg_eco,excepted_endpoints,92
 seg_eco,exceptions,6
-seg_eco,hold_slack_ns,0.002533
+seg_eco,hold_slack_ns,0.000185
 seg_eco,max_delays_ns,1.111
 seg_eco,period_ns,1.111
-seg_eco,power_mw,116.5
-seg_eco,setup_slack_ns,0.050608
+seg_eco,power_mw,115.985
+seg_eco,setup_slack_ns,0.056913
 seg_eco,synth_cells,65807
 seg_eco,timed_endpoints,61964
-seg_eco,wire_length_um,477264
+seg_eco,wire_length_um,476432
 seg_fix,bench_burst_cycles,68
 seg_fix,cell_area_um2,11733.3
 seg_fix,core_area_um2,112574

@@ -17,14 +17,14 @@ buffers, sizes and placement change on the event link's paths, with the clock
 trees, macros and every other pin as they were.
 
 <img src="runs/images/15-readme.png" width="160" alt="base revision, routed layout of run 15, signal wires">
-<img src="runs/images/13-eco-readme.png" width="160" alt="ECO revision, routed layout of run 13, signal wires">
+<img src="runs/images/15-eco-readme.png" width="160" alt="ECO revision, routed layout of run 15, signal wires">
 
-Base revision of run 15 (left) and ECO revision of run 13 (right): signal
-wiring of the routed layouts; the ECO's event link pins stand at the top of
+Base revision (left) and ECO revision (right) of run 15: signal wiring of
+the routed layouts; the ECO's event link pins stand at the top of
 the east edge.
 
-**Status: release 1.1.1's base revision is signed off; its ECO revision is
-not yet laid out, so the release is not signed off.** Release 1.1.1 is
+**Status: release 1.1.1 is signed off, both revisions, and passes the release
+bars (run 15).** Release 1.1.1 is
 release 1.1 with one RTL fix: a packet whose last beat the block took after a
 reset pin fell was still carried out when it ended at the first two link
 edges after the fall, so a sender that sent it again, as the interface asks,
@@ -43,19 +43,24 @@ delay lines and two write data buses under `[[retimed]]` (commit 92f0f21;
 Budgerigar-SEG verification, RTL against the final netlist). Run 14 was
 stopped before its final stage (Run 14 record).
 
-Run 15, a clean build of the base revision from commit e814c24, signed off:
-`SIGNOFF PASS seg`, with `rtl` passing 6 of 6 on the final layout and
-failing as it must on three faulted copies, every own check passing, and
-`clk` insertion at SS of 341.1 ps (Run 15 record). Its views are the
-committed base views. The ECO revision of this tree has not been laid out
-to its end: its stage's resizer crashed once on this base (mended by commit
-158591c), and its views, own checks and sign-off and the release bars have
-not run, so the ECO views in `views/eco` are still run 13's.
+Run 15, a clean build of the base revision from commit e814c24 and of its
+ECO revision at commit bf398bf, signed off both: `SIGNOFF PASS seg` and
+`SIGNOFF PASS seg_eco`, with `rtl` passing 6 of 6 on each final layout and
+failing as it must on three faulted copies of the base, every own check
+passing on both, `clk` insertion at SS of 341.1 ps (base) and 341.4 ps
+(ECO), and `signoff run --release` passing on both (Run 15 record). Its
+views are the committed ones of both revisions. The ECO stage's resizer
+crashed once on this base, in a buffer removal that the stage does not
+allow anyway (mended by commit 158591c).
 
-Release 1.1 (commit f8a442f, run 12) is the last signed-off release and has
-the link reset fault. Release 1.0.1 (commit 10aec7a, run 09) was signed off
-before it. Tags are local names for these commits; the commits are what the
-records cite.
+Release 1.1.1 is commit 2f1d417, at which the ECO revision's sign-off and
+release bars ran. Its base was built at e814c24 and its ECO revision at
+bf398bf; from those commits to 2f1d417 the RTL, constraints and flow scripts
+are unchanged, but for the ECO stage's thread count and its repair option
+(commit 158591c), which the ECO revision was built with. Release 1.1 (commit
+f8a442f, run 12), signed off before it, has the link reset fault. Release
+1.0.1 (commit 10aec7a, run 09) was signed off before that. Tags are local
+names for these commits; the commits are what the records cite.
 
 Release 1.2's metal fix (a `STATUS` register at 0x06 and `ID` 0x5E15 from the
 spare cells) was planned and reviewed for release 1.1's layout and is in no
@@ -109,29 +114,28 @@ CI runs coverage.
 
 ## Targets
 
-Figures of the base revision are run 15's, of release 1.1.1's base (commit
-e814c24, signed off); those of the ECO revision are run 13's, of the same RTL
-before the tree changes (commit 24edcf5, not signed off). Run 12's, of the
-signed-off release 1.1, follow each in brackets where they differ. Sign-off's figures are at 5% OCV on extracted
+Figures of both revisions are run 15's, of release 1.1.1 (the base built at
+commit e814c24, the ECO revision at bf398bf, both signed off). Run 12's, of
+the signed-off release 1.1, follow each in brackets where they differ. Sign-off's figures are at 5% OCV on extracted
 parasitics; insertion delays come from the project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | FAIL on `rtl` alone, before its delay-line entry |
-| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +56.9 ps (+22.7); TT +336.3, FF +395.7 | +50.6 ps (+22.7); TT +187.6, FF +252.5 |
-| hold at FF | >= 0 | +0.2 ps (+0.7); SS +21.4, TT +13.1 | +2.5 ps (+0.7); SS +20.7, TT +12.5 |
-| scan shift at 100 MHz | setup and hold >= 0, every register | 15,090 of 15,090 register clock pins timed; setup +548.5 / +678.4 / +747.1 ps, hold +21.4 / +13.1 / +0.2 ps at SS / TT / FF | 15,090 of 15,090 timed; setup +543.2 / +674.6 / +744.1 ps, hold +20.7 / +12.5 / +2.5 ps |
-| event link budgets | base 444 ps, ECO 555 ps | output setup +415.9 ps at SS (+412.3) | output setup +225.7 ps at SS (+235.1); the ECO stage's own: setup +74.5 / +265.3 ps, hold +132.5 / +50.2 ps at SS / FF |
-| ECO change | at most 3% of the base's cells | -- | 131 cells (1 resized, 130 moved), 0.177% by sign-off (140, 0.189%); no spare cell among them; 260 nets rerouted, every clock net's wiring as in the base |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +56.9 ps (+22.7); TT +336.3, FF +395.7 | +56.9 ps (+22.7); TT +213.7, FF +271.2 |
+| hold at FF | >= 0 | +0.2 ps (+0.7); SS +21.4, TT +13.1 | +0.2 ps (+0.7); SS +21.4, TT +13.1 |
+| scan shift at 100 MHz | setup and hold >= 0, every register | 15,090 of 15,090 register clock pins timed; setup +548.5 / +678.4 / +747.1 ps, hold +21.4 / +13.1 / +0.2 ps at SS / TT / FF | 15,090 of 15,090 timed; setup +548.5 / +676.7 / +747.7 ps, hold +21.4 / +13.1 / +0.2 ps |
+| event link budgets | base 444 ps, ECO 555 ps | output setup +415.9 ps at SS (+412.3) | output setup +228.4 ps at SS (+235.1); the ECO stage's own: setup +75.6 / +246.9 ps, hold +131.6 / +63.4 ps at SS / FF |
+| ECO change | at most 3% of the base's cells | -- | 133 cells (3 resized, 130 moved), 0.180% by sign-off (140, 0.189%); no spare cell among them; 261 nets routed again (262 by sign-off's count), every clock net's wiring as in the base |
 | spare cells | clusters within 30 um of every row point (Spare cells) | 148 clusters, 2,664 cells; largest distance 27.0 um | the base's, unchanged and unused |
 | throughput | <= 68 cycles a burst | 68 | 68 |
-| cells | about 50,000, corrected to 66,000 (limit 100,000) | 65,807 synthesised (66,019), 75,682 standard cells without taps, fillers and decaps | 76,551 placed (76,766) |
+| cells | about 50,000, corrected to 66,000 (limit 100,000) | 65,807 synthesised (66,019), 75,682 standard cells without taps, fillers and decaps | 75,682 standard cells without taps, fillers and decaps, as the base |
 | macros | 17 | 17 | 17 |
-| starting utilisation | 52% | 52.0% | 54.5% with the tree, repair and spares |
+| starting utilisation | 52% | 52.0% | the base's placement, 130 cells moved and 3 resized |
 | outline | about twice as tall as wide, die area <= 116,000 um2 | 237.2 x 474.7 um core, 115,668 um2 die | the base's |
-| SLVT share | <= 35% of cells | 7.8% (LVT 28.5%, RVT 63.7%) | 7.8% |
-| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | clk 341.1 ps at SS (340.9; mean 303.6), 257.5 ps at FF; link_clk 184.4 / 121.7 ps | **clk 351.3 ps at SS** (340.9; mean 314.7), 260.7 ps at FF; link_clk 179.8 / 119.6 ps |
-| static IR drop | <= 2% per rail | VDD 1.77%, VSS 1.11% (1.73%, 0.95%) | VDD 1.67%, VSS 1.04% |
+| SLVT share | <= 35% of cells | 7.8% (LVT 28.5%, RVT 63.7%) | 7.8% (LVT 28.5%, RVT 63.7%) |
+| clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | clk 341.1 ps at SS (340.9; mean 303.6), 257.5 ps at FF; link_clk 184.4 / 121.7 ps | clk 341.4 ps at SS (340.9; mean 303.6), 257.5 ps at FF; link_clk 184.4 / 121.7 ps |
+| static IR drop | <= 2% per rail | VDD 1.77%, VSS 1.11% (1.73%, 0.95%) | VDD 1.77%, VSS 1.11% |
 | routing | clean | 0 router violations | 0 router violations |
 | LVS (trace of the GDS) | clean | passed | passed |
 | DRC (kit deck) | no class beyond a stock block's | none, on the windows that sign-off samples | none |
@@ -142,9 +146,10 @@ Each run's record in `runs/` names its commit.
 
 - Spare clusters stand by a grid over every row point, not by the logic, so
   the channels between the SRAM columns and the margins carry as many as the
-  middle band. In run 13, 2 of the 148 clusters (`spare_c009`, `spare_c019`)
-  have no functional cell within the specification's 30 um (none in run 12),
-  and 19 more have their nearest one 10 to 30 um away. The next base should
+  middle band. In runs 13 and 15, 2 of the 148 clusters (`spare_c009`,
+  `spare_c019`) have no functional cell within the specification's 30 um
+  (none in run 12), and 19 more have their nearest one 10 to 30 um away (17
+  on run 15's ECO revision). The next base should
   judge its clusters from every functional cell (Budgerigar-SEG
   specification, Spare cells).
 - 57 of the 148 clusters are each the only cluster within 30 um of some row
@@ -156,17 +161,16 @@ Each run's record in `runs/` names its commit.
   acts only through a scan input in functional mode is outside it; the scan
   shift simulation covers the chains (Budgerigar-SEG verification, RTL against
   the final netlist).
-- `clk` insertion delay at SS is 341.1 ps on run 15's base, inside the limit
-  of 350 ps and 1.1 ps over the aim of 340 ps; its latest register was not
-  traced. The last ECO revision, run 13's, read 351.3 ps with the tree
-  before its changes (Run 13 and Run 15 records).
+- `clk` insertion delay at SS is 341.1 ps on run 15's base and 341.4 ps on
+  its ECO revision, inside the limit of 350 ps and up to 1.4 ps over the aim
+  of 340 ps; the latest register was not traced (Run 15 record).
 - Sign-off's `rtl` check proves the registers of the event builder's
   deviation line, the rescale's level line and the two word-3 write data
   buses only through its random runs (`[[retimed]]`); a fault inverted into
   one of them is seen, but not named (Budgerigar-SEG verification, Known
   weaknesses).
-- Hold at FF is +0.2 ps on run 15's base (+2.5 ps on run 13's ECO
-  revision), on a scan hop between two spare flops (`spare_c033` to
+- Hold at FF is +0.2 ps on both revisions of run 15, on a scan hop between
+  two spare flops (`spare_c033` to
   `spare_c034`), which the routed repair leaves alone at that margin (Run 15
   record).
 - No simulation has a first synchroniser stage that resolves a reset's fall
@@ -281,7 +285,10 @@ every step). On the machine of runs 14 and 15 (15 cores at 2.0 GHz) detailed
 routing took 3 h 19 min on eight threads (Run 14 record) and 1 h 54 min on
 the fourteen that it now takes (27.1 GB); run 15's base took 2 h 57 min to
 its GDS, and its views, own checks and sign-off another 62 minutes side by
-side, the sign-off 42 minutes on ten cores (28.0 GB) (Run 15 record).
+side, the sign-off 42 minutes on ten cores (28.0 GB); its ECO stage took
+68 minutes on eleven threads (28.2 GB), the ECO's views and own checks
+41 minutes beside the base's release bars, and the ECO's sign-off 37
+minutes on fourteen cores (27.4 GB) (Run 15 record).
 The memory figures are samples taken once a second of the resident sizes
 summed over a step's processes: a peak shorter than a second can be missed,
 and pages that processes share are counted once for each. Each stage runs in
