@@ -53,26 +53,15 @@ path                          budget the parent must meet
 ============================  ==========================================
 
 The budgets assume a driver no stronger than ``BUFx2_ASAP7_75t_R`` and a load
-of 5 fF at each port. Clock insertion delay inside the block is planned at
-330 ps and limited to 350 ps on both clocks, so the parent can balance the
-four copies with its neighbours. Run 05 reached 284 to 400 ps on ``clk`` at
-SS (mean 332 ps) and up to 149 ps on ``link_clk``, so ``clk`` was over its
-limit at the north-west channel's registers. With the plan's trunk and spines
-(Budgerigar-SEG specification, section Clock tree), run 07 reached 266.0 to
-349.6 ps on ``clk`` at SS (mean 309.4 ps) and 187.7 to 260.7 ps at FF, and
-up to 191.4 ps on ``link_clk`` at SS and 129.6 ps at FF. The ECO revision
-keeps the tree, and read 266.1 to 349.8 ps on ``clk`` at SS (mean 309.6 ps)
-and 187.8 to 261.2 ps at FF, with ``link_clk`` unchanged (ECO run 02). The
-first layouts of release 1.1.1's RTL (run 13) read 272.1 to 350.6 ps on ``clk`` at SS
-(mean 314.7 ps) and 191.3 to 260.2 ps at FF on the base, 351.3 and 260.7 ps
-at most on the ECO revision, and up to 179.8 ps on ``link_clk`` at SS and
-119.6 ps at FF on both. Run 15's base, whose tap buffers and clock gate
-copies drive their trees without the tree builder's root buffer, reads
-210.9 to 341.1 ps on ``clk`` at SS (mean 303.6 ps) and 151.8 to 257.5 ps at
-FF, and up to 184.4 ps on ``link_clk`` at SS and 121.7 ps at FF; its ECO
-revision reads 210.9 to 341.4 ps on ``clk`` at SS (mean 303.6 ps) and 151.8
-to 257.5 ps at FF, with ``link_clk`` unchanged. The parent should balance
-against the mean, since the port budgets count from it.
+of 5 fF at each port. Clock insertion delay inside the block is planned
+at 330 ps and limited to 350 ps on both clocks, so the parent can balance the
+four copies with its neighbours. On the base revision of run 15, ``clk`` reaches
+its registers 210.9 to 341.1 ps after the pin at SS (mean 303.6 ps) and 151.8
+to 257.5 ps after it at FF, and ``link_clk`` reaches them within 184.4 ps at
+SS and 121.7 ps at FF. The ECO revision keeps the tree and reads 341.4 ps at
+most on ``clk`` at SS, with the same mean, the same figures at FF and the same
+``link_clk``. The parent should balance against the mean, since the port
+budgets count from it.
 
 Resets
 ------
@@ -92,14 +81,14 @@ Scan
 
 The block has eight scan chains, stitched by location after placement, with
 ``scan_in[i]`` feeding chain i and ``scan_out[i]`` ending it. Chain 0 holds
-the 237 flops of the ``link_clk`` domain (30 of them spare flops), so no chain
-crosses clocks. Chains 1 to 7 hold the core domain's flops, 2,117 each, 266
-spare flops among them (the stitch stage's log of run 10). A test therefore
-shifts 2,117 cycles to load every chain, and
-chain 0 runs on ``link_clk`` while the others run on ``clk``. ASAP7's scan flop
-has only an inverted output, so each chain inverts a bit once for every flop:
-a pattern comes out of chain i inverted where the chain has an odd length, as
-chain 0 and chains 1 to 7 all do.
+the 258 flops of the ``link_clk`` domain (34 of them spare flops), so no chain
+crosses clocks. Chains 1 to 7 hold the core domain's flops, 2,116 or 2,117
+each, 262 spare flops among them (the stitch stage's log of run 15). A test
+therefore shifts 2,117 cycles to load every chain, and chain 0 runs on
+``link_clk`` while the others run on ``clk``. ASAP7's scan flop has only an
+inverted output, so each chain inverts a bit once for every flop: a pattern
+comes out of chain i inverted where the chain has an odd length, as chains 3,
+5 and 7 (2,117 flops) do.
 
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 100 MHz from
 their pins. The tester must give ``scan_in`` 4.0 ns after the clock edge at
@@ -108,9 +97,9 @@ constraints). ``scan_en`` also drives the test enable of every clock gate,
 whose latch samples it, so it has the same budget against ``clk``: it must
 change no later than 4.0 ns after a ``clk`` edge. The ``shift`` constraints
 hold the select at 1 on the scan flops' own SE pins rather than on the port,
-and the block's ``shift`` view (``seg_top_shift.sdc``) carries those 15,056
+and the block's ``shift`` view (``seg_top_shift.sdc``) carries those 15,073
 pin cases. A parent that holds ``scan_en`` itself at 1 by case analysis leaves
-the registers behind the 34 clock gates without a clock in OpenSTA, since a
+the registers behind the 36 clock gates without a clock in OpenSTA, since a
 gate whose test enable is held at 1 passes no edge there; it should hold the
 scan flops' select pins instead, as the view does. In ``func`` mode ``scan_en`` must be held at 0; the functional
 constraints then time neither ``scan_in`` nor ``scan_out``. Both resets stay
@@ -145,8 +134,8 @@ the source points under ``[power]`` in the sign-off configuration, eight 2 um
 squares along each strap under each pad. ``make supply-model`` writes them from
 the power grid (``flow/supply_model.py``), and CI fails where the committed file
 differs from a fresh one. Each SRAM is counted at 2 mW on top of its Liberty
-power. On this array, sign-off's static solver read 1.85% on VDD and 1.07% on
-VSS on the base revision's routed layout (run 07), at 114.0 mW.
+power. On this array, sign-off's static solver read 1.77% on VDD and 1.11% on
+VSS on both revisions' routed layouts of run 15, at 116.0 mW.
 
 The specification allows 2% of the 0.7 V supply (14 mV) on each rail. This
 budget is used by the block alone, so the parent's own drop from the bumps
@@ -258,7 +247,7 @@ its LVS needs no netlist with the physical cells.
 own against flat timing of the layout. Every clocked port is timed with zero
 port delays on its clock's edge and a 5 fF load, and each arc class must agree
 within 1 ps, or the target fails. The table goes to
-``reports/views_REVISION/check.txt``. On the base revision's layout of run 07,
+``reports/views_REVISION/check.txt``. On the base revision's layout of run 15,
 from which the committed base views were written, the differences were as
 follows, in ps and positive where the model is optimistic. For the outputs,
 setup and hold stand for the late and the early clock-to-output delay.
@@ -269,7 +258,7 @@ ports                  clock  check   SS      FF
 ``ev_ready``           clk    setup    0.0     0.0
 ``ev_ready``           clk    hold     0.0     0.0
 ``ev_valid``,          clk    setup   +0.1     0.0
-``ev_data``                   hold     0.0     0.0
+``ev_data``                   hold    -0.1     0.0
 ``in_valid``,          link   setup    0.0     0.0
 ``in_data``                   hold     0.0     0.0
 ``in_ready``           link   setup   +0.1     0.0
@@ -278,18 +267,13 @@ ports                  clock  check   SS      FF
 
 Every arc class agrees within 0.1 ps, the step in which the check prints
 its figures; the check does not break the remainder down further. On the ECO
-revision's layout (ECO run 02) every arc class agreed within 0.2 ps at both
+revision's layout of run 15 every arc class agreed within 0.2 ps at both
 corners, the largest being the event link's outputs.
 
 The 5 fF load lies between the tables' points of 2.88 and 5.76 fF, so the
-check covers the interpolation too. Run 05's views, written before these
-changes, were checked at ``ev_ready`` and ``ev_valid`` only, and read up to
-59 ps optimistic at SS and 36 ps at FF, worst for hold at ``ev_valid``. A
-nominal model of the same layout, with the loads left out but without the
-derates, reads 66 ps optimistic for hold at ``in_ready`` at SS and fails the
-present check. The models are given for an ideal transition at the input
-pins, and flat timing with the parent's own driver is the reference where
-that matters.
+check covers the interpolation too. The models are given for an ideal
+transition at the input pins, and flat timing with the parent's own driver is
+the reference where that matters.
 
 Closing the ports
 -----------------
@@ -310,13 +294,13 @@ instances) and keeps its derates for its own cells and wires.
 All arcs count from the block's ``clk`` and ``link_clk`` pins, and they
 contain the block's insertion delay. The block's own constraints count the
 port budgets from the mean clock arrival at its registers instead, which lies
-about 330 ps after the ``clk`` pin at SS. For example, at SS with the run 05
-layout, ``ev_ready`` must be stable from 16 ps before to 174 ps after the
-rising edge at the ``clk`` pin. The hold figure is large because the
+303.6 ps after the ``clk`` pin at SS on run 15's layouts. For example, at SS
+on run 15's base, ``ev_ready`` must be stable from 115 ps before to 130 ps
+after the rising edge at the ``clk`` pin. The hold figure is large because the
 registers see the edge about 300 ps after the pin does, so a parent that
 launches ``ev_ready`` from a register near the pin needs a matching delay. In
-the other direction the latest ``ev_data`` bit changes 538 ps after the edge
-at the ``clk`` pin, and the earliest 413 ps after it (SS, 5 fF).
+the other direction the latest ``ev_data`` bit changes 508 ps after the edge
+at the ``clk`` pin, and the earliest 384 ps after it (SS, 5 fF).
 
 Flat timing is the reference for the models and the final word at the ports.
 The parent then reads ``seg_top.v`` for each copy with the SPEF of the
@@ -352,19 +336,19 @@ is tied low through the cluster's tie cell, and every output is open. Gates,
 tie cells and tie nets are dont_touch, and every spare cell is placed FIRM.
 
 *Spare registers.* Each spare flop's clock pin already hangs on a leaf of the
-clock tree of the nearest register's domain (``clk`` in 133 clusters,
-``link_clk`` in the 15 clusters of the link domain), its select on
-``scan_en``, and it sits on that domain's scan chain, so a fix never changes
-the clock tree's cells, places or sinks, nor the chains' order. D is tied low.
-The flop gives QN only, which also feeds the next flop's scan input, so a fix
-connects its loads to QN beside the chain's wire. A register with an enable
-``en`` and a synchronous reset to 0 is wired as D = NAND2(AO22(en, data,
-en_n, QN), reset_n), with en_n from an INVx2 of the same cluster: QN is then
-the register's value. ``en`` is the enable of the clock gate of the group the
-register belongs to, taken ahead of the gate, and ``reset_n`` the unit's
+clock tree of the nearest register's domain (``clk`` in 131 clusters and
+``link_clk`` in the 17 clusters of the link domain on run 15's base), its
+select on ``scan_en``, and it sits on that domain's scan chain, so a fix never
+changes the clock tree's cells, places or sinks, nor the chains' order. D is
+tied low. The flop gives QN only, which also feeds the next flop's scan input,
+so a fix connects its loads to QN beside the chain's wire. A register with an
+enable ``en`` and a synchronous reset to 0 is wired as D = NAND2(AO22(en,
+data, en_n, QN), reset_n), with en_n from an INVx2 of the same cluster: QN is
+then the register's value. ``en`` is the enable of the clock gate of the group
+the register belongs to, taken ahead of the gate, and ``reset_n`` the unit's
 active-low reset from the nearest load of its reset net. The rescale
-recurrence takes no spare register (it would lengthen its two-cycle loop),
-and the ``ev_`` outputs stay driven straight from registers.
+recurrence takes no spare register (it would lengthen its two-cycle loop), and
+the ``ev_`` outputs stay driven straight from registers.
 
 *Making a fix.* ``make fix FIX=flow/fixes/NAME.tcl`` runs
 ``flow/metal_fix.tcl`` on the base's final database. The fix file takes spare

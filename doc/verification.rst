@@ -471,12 +471,11 @@ Known weaknesses
   faulted copy with an inverted delay-line register fails, but that failure
   also spreads over the partnering of hundreds of other registers, so it
   shows that such a fault is seen, not which register holds it.
-* Hold at FF is +0.7 ps in runs 10 and 11, on a scan hop between two spare
-  flops of neighbouring clusters; the routed repair leaves spare cells out of
-  its Vt swaps, and the tree and global route repair left it under their
-  margin. On the rehearsed fix revision that endpoint reads +23.8 ps in the
-  fix stage's timing, and sign-off's worst hold at FF is +4.5 ps on the next
-  path; the base and the ECO revision keep +0.7 ps.
+* Hold at FF is +0.2 ps on both revisions of run 15, on a scan hop between
+  two spare flops of neighbouring clusters (``spare_c033`` to
+  ``spare_c034``), which the routed repair found at that margin and left
+  alone. The fix rehearsed on run 11's base put a spare buffer on such a hop,
+  then at +0.7 ps, and raised it to +23.8 ps in the fix stage's timing.
 * One metal-only fix has been rehearsed (Run 11 record): a spare buffer on a
   scan path, which changes no function. The specification's recipes for a
   spare gate at 30 um and for an enabled register with reset are worked by

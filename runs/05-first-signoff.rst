@@ -115,5 +115,18 @@ north-west channel, where one branch of the free tree spans most of the
 outline. The plan's own trunk and spines, with buffers placed along the
 middle band and up the channels, remain untried.
 
+Hand-off views
+--------------
+
+These readings of this layout were taken later, when the views step was
+rewritten (commit b0f2fb1). At SS, ``ev_ready`` had to be stable from 16 ps
+before to 174 ps after the rising edge at the ``clk`` pin, and the latest
+``ev_data`` bit changed 538 ps after that edge and the earliest 413 ps after
+it (5 fF). The views that ``write_timing_model`` alone had written from this
+layout read up to 59 ps optimistic at SS and 36 ps at FF against flat timing
+at ``ev_ready`` and ``ev_valid``, worst for hold at ``ev_valid``. A nominal
+model with the loads left out but without the derates read 66 ps optimistic
+for hold at ``in_ready`` at SS.
+
 Not run or not checked: the deck's other 960 windows, LVS with device
 extraction (the kit has none), and the ECO revision.

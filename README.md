@@ -23,44 +23,15 @@ Base revision (left) and ECO revision (right) of run 15: signal wiring of
 the routed layouts; the ECO's event link pins stand at the top of
 the east edge.
 
-**Status: release 1.1.1 is signed off, both revisions, and passes the release
-bars (run 15).** Release 1.1.1 is
-release 1.1 with one RTL fix: a packet whose last beat the block took after a
-reset pin fell was still carried out when it ended at the first two link
-edges after the fall, so a sender that sent it again, as the interface asks,
-had it carried out twice (interface, Resets; specification, Clocks, resets
-and modes). The ingress now holds each commit for two link cycles and moves
-its pointers back on a parser reset (commit 24edcf5).
-
-Run 13 laid out both revisions of that RTL, and both failed sign-off on
-`rtl`, which found no partner for delay-line registers that synthesis
-renamed and merged, and the project's clock report, with `clk` insertion at
-SS of 350.6 ps (base) and 351.3 ps (ECO) against 350 ps (Run 13 record).
-Three changes answer those failures: the clock tree's tap buffers (commit
-4a9af4a) and clock gate copies (commit 8ea4956) drive their trees without
-the tree builder's root buffer, and sign-off's configurations list the two
-delay lines and two write data buses under `[[retimed]]` (commit 92f0f21;
-Budgerigar-SEG verification, RTL against the final netlist). Run 14 was
-stopped before its final stage (Run 14 record).
-
-Run 15, a clean build of the base revision from commit e814c24 and of its
-ECO revision at commit bf398bf, signed off both: `SIGNOFF PASS seg` and
-`SIGNOFF PASS seg_eco`, with `rtl` passing 6 of 6 on each final layout and
-failing as it must on three faulted copies of the base, every own check
-passing on both, `clk` insertion at SS of 341.1 ps (base) and 341.4 ps
-(ECO), and `signoff run --release` passing on both (Run 15 record). Its
-views are the committed ones of both revisions. The ECO stage's resizer
-crashed once on this base, in a buffer removal that the stage does not
-allow anyway (mended by commit 158591c).
-
-Release 1.1.1 is commit 2f1d417, at which the ECO revision's sign-off and
-release bars ran. Its base was built at e814c24 and its ECO revision at
-bf398bf; from those commits to 2f1d417 the RTL, constraints and flow scripts
-are unchanged, but for the ECO stage's thread count and its repair option
-(commit 158591c), which the ECO revision was built with. Release 1.1 (commit
-f8a442f, run 12), signed off before it, has the link reset fault. Release
-1.0.1 (commit 10aec7a, run 09) was signed off before that. Tags are local
-names for these commits; the commits are what the records cite.
+**Status: release 1.1.1 is signed off in both revisions and passes the
+release bars (Run 15 record).** It is release 1.1 with the link reset fix of
+commit 24edcf5, and it is commit 2f1d417. Its base revision was built at
+commit e814c24 and its ECO revision at bf398bf. From those commits to 2f1d417
+the RTL, constraints and flow scripts are the same, but for the ECO stage's
+thread count and repair option (commits 541dc93 and 158591c), with which the
+ECO revision was built. The earlier releases, 1.1 (commit f8a442f) and 1.0.1
+(commit 10aec7a), have the link reset fault. Tags are local names for these
+commits, and the records cite the commits.
 
 Release 1.2's metal fix (a `STATUS` register at 0x06 and `ID` 0x5E15 from the
 spare cells) was planned and reviewed for release 1.1's layout and is in no
@@ -71,53 +42,18 @@ fix rehearsed on run 11's base (`flow/fixes/scan_hop_hold.tcl`,
 `make signoff-fix`, `signoff/seg_fix.toml`) stay in the tree, are part of
 neither `make signoff` nor `make ci`, and run at commit a3a1ef1.
 
-What release 1.1 changes from 1.0.1, and why (Run 10, 11 and 12 records):
-
-- Once the base layers are ordered, every fix is made in metal, and a base
-  without spare cells can take none. 148 clusters of 18 LVT cells (two scan
-  flops, a tie cell and 15 gates) stand on a 25 um grid, so that every
-  standard-cell row point lies within 27.0 um of a cluster (limit 30 um). The
-  spare flops are clocked from a leaf and on a chain from the start, so a fix
-  rewires only D and QN (Budgerigar-SEG specification, Spare cells;
-  integration notes, Spare cells and metal-only fixes). `make spares` checks
-  them on each final layout and `spares-stages` on every saved stage.
-- Sign-off's RTL-to-netlist check holds every scan master's SI at 0 with
-  `scan_en`. In functional mode no scan input reaches a register's next
-  state, so this changes no functional comparison, and it takes the spare
-  flops on the chains out of the functional registers' fan-in, which the
-  check could not partner before (705 of 16,150 registers read as differing
-  in runs 10 and 11). `make rtl-hold-test` shows the check still failing
-  with the holds in on a faulted copy: a functional register's scan enable
-  tied high, and a spare flop's QN on a functional register's D
-  (Budgerigar-SEG verification, RTL against the final netlist).
-- The margins were too thin for a metal fix. Setup at SS went from +1.5 to
-  +22.7 ps on both revisions (aim +10 ps): the tree and global route stages
-  repair setup with a 20 ps margin. `clk` insertion delay at SS went from
-  349.6 to 340.9 ps on both revisions, against an aim of 340 ps and the limit
-  of 350 ps: large taps are split and each spine span feeds its taps through
-  a span buffer. The aim is missed by 0.9 ps, and what limits it now is one
-  clock-gate copy of 412 registers under three levels of buffers.
-- Hold at FF fell from +4.0 to +0.7 ps, on a scan hop between two spare flops.
-  A metal-only fix of that path was rehearsed with the fix stage (below).
-- The ECO stage puts the saved clock wires back after its route and stops if
-  the router moved one, so every one of the 1,453 clock nets' wiring in the
-  ECO revision equals the base's, and the ECO's insertion is the base's
-  340.9 ps at SS; the coupling of the rerouted nets remains (+0.4 ps on the
-  latest sink at FF).
-
-**RTL freeze.** The RTL was frozen at commit 2435806, which runs 04 to 12
-use. It has changed once since, in `rtl/seg_ingress.sv` at commit 24edcf5 for
-the link reset fault, which a new testbench case shows (Budgerigar-SEG
-verification, Testbench runs), and run 13 uses that. An RTL change needs a reason
-from a report, a review or a failing test, written in its commit message, and
-CI runs coverage.
+**RTL freeze.** The RTL was frozen at commit 2435806 and has changed once,
+in `rtl/seg_ingress.sv` at commit 24edcf5, to mend the link reset fault that a
+testbench case shows (Budgerigar-SEG verification, Testbench runs). An RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message, and CI runs coverage.
 
 ## Targets
 
-Figures of both revisions are run 15's, of release 1.1.1 (the base built at
-commit e814c24, the ECO revision at bf398bf, both signed off). Run 12's, of
-the signed-off release 1.1, follow each in brackets where they differ. Sign-off's figures are at 5% OCV on extracted
-parasitics; insertion delays come from the project's clock report.
+Figures of both revisions are run 15's, of release 1.1.1. Run 12's, of
+release 1.1, follow each in brackets where they differ. Sign-off's figures
+are at 5% OCV on extracted parasitics, and insertion delays come from the
+project's clock report.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
@@ -135,7 +71,7 @@ parasitics; insertion delays come from the project's clock report.
 | outline | about twice as tall as wide, die area <= 116,000 um2 | 237.2 x 474.7 um core, 115,668 um2 die | the base's |
 | SLVT share | <= 35% of cells | 7.8% (LVT 28.5%, RVT 63.7%) | 7.8% (LVT 28.5%, RVT 63.7%) |
 | clock insertion delay | <= 350 ps, both clocks, SS and FF (330 planned, 340 aimed) | clk 341.1 ps at SS (340.9; mean 303.6), 257.5 ps at FF; link_clk 184.4 / 121.7 ps | clk 341.4 ps at SS (340.9; mean 303.6), 257.5 ps at FF; link_clk 184.4 / 121.7 ps |
-| static IR drop | <= 2% per rail | VDD 1.77%, VSS 1.11% (1.73%, 0.95%) | VDD 1.77%, VSS 1.11% |
+| static IR drop | <= 2% per rail | VDD 1.77%, VSS 1.11% (1.73%, 0.95%) | VDD 1.77%, VSS 1.11% (1.73%, 0.95%) |
 | routing | clean | 0 router violations | 0 router violations |
 | LVS (trace of the GDS) | clean | passed | passed |
 | DRC (kit deck) | no class beyond a stock block's | none, on the windows that sign-off samples | none |
@@ -146,40 +82,37 @@ Each run's record in `runs/` names its commit.
 
 - Spare clusters stand by a grid over every row point, not by the logic, so
   the channels between the SRAM columns and the margins carry as many as the
-  middle band. In runs 13 and 15, 2 of the 148 clusters (`spare_c009`,
-  `spare_c019`) have no functional cell within the specification's 30 um
-  (none in run 12), and 19 more have their nearest one 10 to 30 um away (17
-  on run 15's ECO revision). The next base should
-  judge its clusters from every functional cell (Budgerigar-SEG
+  middle band. In run 15, 2 of the 148 clusters (`spare_c009`, `spare_c019`)
+  have no functional cell within the specification's 30 um, and 19 more have
+  their nearest one 10 to 30 um away (17 on the ECO revision). The next base
+  should judge its clusters from every functional cell (Budgerigar-SEG
   specification, Spare cells).
-- 57 of the 148 clusters are each the only cluster within 30 um of some row
-  points, so a fix that uses any cell of one of them fails the spare check on
-  the distance, which counts only clusters with no cell in use; no rule yet
-  says what a fixed layout may do there (Budgerigar-SEG verification, Known
-  weaknesses).
+- On run 11's base, 57 of the 148 clusters are each the only cluster
+  within 30 um of some row points, so a fix that uses any cell of one of them
+  fails the spare check on the distance, which counts only clusters with no
+  cell in use; no rule yet says what a fixed layout may do there
+  (Budgerigar-SEG verification, Known weaknesses).
 - Sign-off's `rtl` check holds every scan master's SI at 0, so a fault that
   acts only through a scan input in functional mode is outside it; the scan
   shift simulation covers the chains (Budgerigar-SEG verification, RTL against
   the final netlist).
-- `clk` insertion delay at SS is 341.1 ps on run 15's base and 341.4 ps on
-  its ECO revision, inside the limit of 350 ps and up to 1.4 ps over the aim
-  of 340 ps; the latest register was not traced (Run 15 record).
-- Sign-off's `rtl` check proves the registers of the event builder's
-  deviation line, the rescale's level line and the two word-3 write data
-  buses only through its random runs (`[[retimed]]`); a fault inverted into
-  one of them is seen, but not named (Budgerigar-SEG verification, Known
-  weaknesses).
-- Hold at FF is +0.2 ps on both revisions of run 15, on a scan hop between
-  two spare flops (`spare_c033` to
-  `spare_c034`), which the routed repair leaves alone at that margin (Run 15
-  record).
+- `clk` insertion delay at SS is 341.1 ps on run 15's base and 341.4 ps on its
+  ECO revision, inside the limit of 350 ps and up to 1.4 ps over the aim of
+  340 ps; the latest register was not traced (Run 15 record).
+- Sign-off's `rtl` check proves the registers of the event builder's deviation
+  line, the rescale's level line and the two word-3 write data buses only
+  through its random runs (`[[retimed]]`); a fault inverted into one of them
+  is seen, but not named (Budgerigar-SEG verification, Known weaknesses).
+- Hold at FF is +0.2 ps on both revisions of run 15, on a scan hop between two
+  spare flops (`spare_c033` to `spare_c034`), which the routed repair leaves
+  alone at that margin (Run 15 record).
 - No simulation has a first synchroniser stage that resolves a reset's fall
   late; that case rests on reasoning (Budgerigar-SEG verification, Known
   weaknesses).
 - One metal-only fix has been rehearsed, a spare buffer on a scan path of
-  run 11's base, and neither of the specification's recipes for a spare gate
-  or an enabled register has been built or simulated (Budgerigar-SEG
-  verification, Known weaknesses).
+  run 11's base, and neither of the specification's recipes for a spare gate or an
+  enabled register has been built or simulated (Budgerigar-SEG verification,
+  Known weaknesses).
 - The Liberty views are given for an ideal transition at the input pins; flat
   timing with the parent's own driver is the reference where that matters
   (integration notes, Hand-off views).
@@ -191,9 +124,10 @@ Each run's record in `runs/` names its commit.
 - The ECO and fix stages' detailed router judges the kept wires of the clock
   nets by the LEF's spacing with their non-default rules set aside, and the
   saved clock wires are put back after it (ECO run 02 and Run 11 records).
-- The incremental route that `route_buffer` would use has run only in the
-  ECO stage and the fix rehearsal; `route_buffer` itself found no miss in
-  runs 10 to 13.
+- `route_buffer` has never ended with a change. It found no miss in runs 10 to
+  13 and 15, and in run 14 its incremental route of two hold buffers was
+  stopped after 56 minutes (Run 14 record). The same incremental route has
+  ended only in the ECO stage and the fix rehearsal.
 
 ## Layout of the repository
 
@@ -226,10 +160,8 @@ This is what `.ci/run` calls after installing its packages. It runs the model's
 unit tests, `signoff run signoff/seg.toml --only lock,design,bench,coverage,mutants`,
 the four-state check, the flow through global placement with the floorplan
 and scan check, and `signoff run --early` on the placed database. It took
-41 minutes on a clean clone of commit 92f0f21 on this machine (15 cores at
-2.0 GHz) beside a layout run of eight threads, and 27 minutes for commit
-96a338b on the faster machine before it; both are over the aim of 20
-minutes.
+32 minutes on a clean clone of commit 70d31c0 on a machine of 15 cores at
+2.0 GHz, over the aim of 20 minutes.
 
 `make place` runs the flow to detailed placement and `make final` on to the
 base revision's GDS; `make eco` builds the ECO revision on it
@@ -244,7 +176,7 @@ ordered so that a clean run fits in this machine's 48 GB without outside help:
    revision's views and own checks;
 3. the ECO revision's sign-off run (`signoff/seg_eco.toml`, fourteen cores).
 
-The ECO stage's router (about 25 GB) thus never runs beside a sign-off run,
+The ECO stage's router (about 28 GB) thus never runs beside a sign-off run,
 and the two sign-off runs never run side by side. Each revision's hand-off
 views are written before its sign-off run, which compares them with the
 committed ones. The project's own checks cover the targets that the command
@@ -273,41 +205,29 @@ peak resident memory of its process tree to `build/seg/reports/memory.tsv`
 (`flow/peak_memory.py`, sampled once a second), and `make signoff` prints the
 table at the end.
 
-In run 13, from a clean checkout on a newly installed machine with light
-work beside it, the base took 101 minutes to its GDS (detailed route 72
-minutes, 25.1 GB), and the three sign-off phases 90 minutes: the ECO stage
-40 minutes (27.7 GB) beside the base's views and own checks (31 minutes,
-3.8 GB at most), the base's sign-off 32 minutes (21.7 GB) beside the ECO's
-views and own checks (27 minutes), and the ECO's sign-off 18 minutes on
-fourteen cores (29.5 GB). The whole run took 3 h 14 min, and the sign-off
-recipe's whole process tree held at most 31.1 GB (Run 13 record, which lists
-every step). On the machine of runs 14 and 15 (15 cores at 2.0 GHz) detailed
-routing took 3 h 19 min on eight threads (Run 14 record) and 1 h 54 min on
-the fourteen that it now takes (27.1 GB); run 15's base took 2 h 57 min to
-its GDS, and its views, own checks and sign-off another 62 minutes side by
-side, the sign-off 42 minutes on ten cores (28.0 GB); its ECO stage took
-68 minutes on eleven threads (28.2 GB), the ECO's views and own checks
-41 minutes beside the base's release bars, and the ECO's sign-off 37
-minutes on fourteen cores (27.4 GB) (Run 15 record).
-The memory figures are samples taken once a second of the resident sizes
-summed over a step's processes: a peak shorter than a second can be missed,
-and pages that processes share are counted once for each. Each stage runs in
-the background of its recipe so that it can be watched; whether an interrupt
-of make stops a running stage was not tried.
-`make fix FIX=flow/fixes/NAME.tcl` makes a metal-only fix of the base's
-final layout from its spare cells (`flow/metal_fix.tcl`: no cell added,
-removed, resized or moved, only the changed nets routed, every clock wire
-held), and `make fix-test` shows the stage stopping on five bad fixes
-(integration notes, Spare cells and metal-only fixes). Neither is part of
-`make signoff`, and neither has run on run 13's layout. The one fix in `flow/fixes/`, `make signoff-fix` and the
-`fix-*` targets of release 1.2 were made for release 1.1's layout and run at
-commit a3a1ef1.
-`make views` writes the hand-off views of each
-revision into `build/seg/views/REVISION` (LEF, netlist, SPEF per corner,
-Liberty for max and min analysis at SS and FF, SDC of both modes) and checks
-the Liberty models against flat timing; the LEF and Liberty files are also
-committed in `views/REVISION`, and sign-off compares them with the ones just
-built. `make supply-model` writes sign-off's bump array
-(`signoff/seg_supply.toml`) from the power grid, and CI fails when the
-committed file differs. Each stage saves `build/seg/STAGE.odb` and reruns only
-when the content of its inputs changes.
+A clean `make signoff` from a fresh clone took 3 h 14 min in run 13, on a
+machine of 15 cores with 48 GB, and its sign-off phases held at most 31.1 GB.
+Each run record lists the wall time and memory of its steps. The memory
+figures are samples taken once a second of the resident sizes summed over a
+step's processes: a peak shorter than a second can be missed, and pages that
+processes share are counted once for each. Each stage runs in the background
+of its recipe so that it can be watched; whether an interrupt of make stops a
+running stage was not tried.
+
+`make fix FIX=flow/fixes/NAME.tcl` makes a metal-only fix of the base's final
+layout from its spare cells (`flow/metal_fix.tcl`: no cell added, removed,
+resized or moved, only the changed nets routed, every clock wire held), and
+`make fix-test` shows the stage stopping on five bad fixes (integration notes,
+Spare cells and metal-only fixes). Neither is part of `make signoff`, and
+neither has run on a layout of release 1.1.1. The one fix in `flow/fixes/`,
+`make signoff-fix` and the `fix-*` targets of release 1.2 were made for
+release 1.1's layout and run at commit a3a1ef1.
+
+`make views` writes the hand-off views of each revision into
+`build/seg/views/REVISION` (LEF, netlist, SPEF per corner, Liberty for max and
+min analysis at SS and FF, SDC of both modes) and checks the Liberty models
+against flat timing; the LEF and Liberty files are also committed in
+`views/REVISION`, and sign-off compares them with the ones just built.
+`make supply-model` writes sign-off's bump array (`signoff/seg_supply.toml`)
+from the power grid, and CI fails when the committed file differs. Each stage saves
+`build/seg/STAGE.odb` and reruns only when the content of its inputs changes.
